@@ -1,0 +1,133 @@
+RSU design review
+=================
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults that they could show. The plan was then fixed,
+and the RSU specification is the fixed plan. Each finding below names the test or run that covers it.
+
+They found these parts sound: the arithmetic end to end in a Python model, the array's multiplier-to-byte map
+at N = 32, 64 and 128, the corner-turn rate, the expander's bank schedule, the in-place batching and fold
+writes, the round overhead, the port budgets, the pin counts per edge, and the macro sizes and orientations.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A register reset alone changed core state. With the clear toggle at 1 after an earlier clear and a new
+       framing error pending, rst_reg_n reset the toggle to 0 and the core took the edge as a clear. A register
+       reset also set enable back to 1 and restarted a core that software had stopped.
+     - serious
+     - Core control lives in clk and is written by a four-phase request and acknowledge, on which a dropped
+       request does nothing. Both writes are idempotent.
+     - test=reg_reset
+   * - R2
+     - A core reset could make CHUNKS read a count never reached. From 2 (Gray 011) to 0, two bits fall
+       together, and a reg_clk edge inside the skew window captures 010, which reads as 3.
+     - serious
+     - The register side takes a new value only when two consecutive synchronized samples agree.
+     - test=core_reset
+   * - R3
+     - A handshake could complete on the edge at which the logic entered reset. col_ready was high before the
+       synchronized reset, the sender's beat completed on the first reset edge, and the packer's counters reset
+       under it. The beat was lost.
+     - serious
+     - The port handshake flops reset one synchronizer stage earlier than the logic and are released with it.
+     - an assertion in all runs, with resets in each cycle of a transfer in test=reset_min
+   * - R4
+     - A core reset discarded more than the chunk in flight. With chunk n in its sumcheck and 256 beats of
+       chunk n+1 absorbed, a sender that resent chunk n and went on with chunk n+1 from beat 257 misframed all
+       later chunks.
+     - serious
+     - The specification states that a core reset discards every beat since the last chunk whose final beat
+       left the block, and where the sender and the transcript restart.
+     - test=core_reset
+   * - R5
+     - The chunk budget held only at N = 64, while the rule for N picks 32 (about 56,800 cells against 61,600).
+       At N = 32 each array pass takes 8,192 cycles and a chunk about 23,900, over a fixed 16,384.
+     - serious
+     - The limit is chunk_cycles - 2 x 262,144/N <= 8,192, with N read from the ID register by the testbench,
+       and the estimates are restated.
+     - the first synthesis and placement, and test=workload
+   * - R6
+     - The IR feed could not meet 3%. Single-point bumps on a 50 um pitch gave about 3.5% at 2.1 W/mm2, the
+       SRAM columns draw about 3.8 W/mm2, and M6 and M8 are both horizontal and met only by chance.
+     - serious
+     - M7 straps join M6 to M8, each pad is given as several points on its M9 strap, the grid is densest over
+       the SRAM columns, and an early static analysis runs before the floorplan is frozen.
+     - signoff ir check and the early IR analysis
+   * - R7
+     - A tree built to 100 ps of clock slew fails sign-off, which holds ASAP7 clock pins to 60 ps at typical.
+       The SS to typical slew ratio of clock buffers is 1.37 to 1.60, which turns 100 ps at SS into 63 to 73 ps at
+       typical. An ICGx1 reaches 146 ps at 10 fF at SS.
+     - serious
+     - The tree is built to 60 ps at typical (about 80 to 95 ps at SS), the SDC keeps 100 ps, and each clock
+       gate drives one buffer.
+     - signoff clocks check and the clock-slew script
+   * - R8
+     - The round-overhead figure counted round 1, whose beat comes about 6,200 cycles after b_3, and a correct
+       design failed a limit of 14.
+     - minor
+     - The figure is taken over rho_1..rho_10 only.
+     - test=workload
+   * - R9
+     - Back-to-back ingress does not hold for a chunk that arrives early. With 256 beats absorbed, col_ready
+       stays low for 128 cycles after the data store frees, while the first block is read out.
+     - minor
+     - The back-to-back assertion applies from an empty packer, and the gap is specified.
+     - test=workload, test=overlap
+   * - R10
+     - The area and outline figures were low. The two GF(2^128) multipliers need about 1,650 pipeline flops
+       each and the design about 13,800 flops. Cells are therefore at least 10,000 um2 and the core near
+       248 x 198 um. The quoted 240 x 192 um gave 57.4% on the plan's own area.
+     - minor
+     - The estimates are restated, and the outline is computed from the measured netlist.
+     - the first synthesis and placement
+   * - R11
+     - Utilization was defined on a netlist that does not exist at the floorplan. The scan swap after the
+       floorplan adds about 1,000 um2, and 56% cannot hold both before and after it.
+     - minor
+     - Utilization is measured once, just after the swap, and the core is sized from the synthesized area plus
+       the computed swap difference.
+     - the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - No reset had a minimum length. A short joint reset released the core before the register request's
+       drop had crossed. A stale request then acted on the freshly reset core and disabled it.
+     - serious
+     - Each reset is held for at least 32 ns, and both together at power-up. The length covers the register
+       reset reaching the request flop and the low request crossing into the core before the core leaves reset.
+     - test=reset_min
+   * - S2
+     - CONTROL.enable had no defined function that a test could check.
+     - serious
+     - A chunk whose first beat was accepted on either input port runs to its final beat. While enable is 0,
+       neither port accepts the first beat of another chunk.
+     - test=enable
+   * - S3
+     - A CONTROL write could be acknowledged during a core reset and still be lost, because the core had acted
+       just before its reset returned enable to 1.
+     - minor
+     - The specification states that a core write overlapping a core reset may be lost or take effect after it,
+       even if acknowledged, and that software rewrites CONTROL after such a reset.
+     - test=core_reset

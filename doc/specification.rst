@@ -1,0 +1,747 @@
+RSU specification
+=================
+
+The ring-switching and packing unit (RSU) takes one witness chunk of sixteen GF(2^8) columns of 1,024 bytes each.
+It packs the chunk into 1,024 GF(2^128) rows, computes the ring-switching tensor of those rows against an
+evaluation point, and then runs the ten-round sumcheck on the packed rows against the batched weights. The
+accelerator carries 16 copies of the block, each fed by one HBM3E pseudo-channel. Columns enter on the west edge
+from the memory fabric. Challenges enter and results leave on the east edge, which faces the Fiat-Shamir
+transcript unit. The transcript itself is outside the block.
+
+We harden the block flat in ASAP7 at 1.0 GHz, with about 50,000 placed cells and twelve SRAM macros. Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF. The ports, beat formats, registers and reset behaviour
+seen from outside are given in the RSU interface specification.
+
+Arithmetic
+----------
+
+Tower field
+~~~~~~~~~~~
+
+The fields form the binary tower.
+
+- T0 = GF(2), and T(k+1) = T(k)[X_k] / (X_k^2 + X_(k-1) X_k + 1) with X_(-1) = 1.
+- An element a0 + a1 X_k of T(k+1) is stored with a0 in the low half of its bits.
+- GF(2^8) is T3 and GF(2^128) is T7. A GF(2^128) element is sixteen GF(2^8) coordinates, byte u at bits
+  8u+7..8u.
+
+The product in T(k+1) is formed from three products in T(k) (Karatsuba):
+
+- m0 = a0 b0, m1 = a1 b1, m2 = (a0 + a1)(b0 + b1)
+- low half = m0 + m1
+- high half = m2 + m0 + m1 + m1 X_(k-1), where X_(k-1) in T(k) has low half 0 and high half 1
+
+For k = 0 the factor X_(-1) is 1 and the high half reduces to m2 + m0. A T3 scalar times a T7 element scales
+each byte of the element by the scalar, so the subfield array needs only GF(2^8) multipliers.
+
+Chunk arithmetic
+~~~~~~~~~~~~~~~~
+
+- A chunk is columns c = 0..15 of 1,024 bytes each. Packed row v is t(v), the sixteen bytes col_0[v] to
+  col_15[v] with byte c at bits 8c+7..8c.
+- The evaluation point r_0..r_9 holds the row variables (bit k of v belongs to r_k). The first weight table is
+  W[v] = prod_k (v_k ? r_k : 1 + r_k). It is built in place by doubling: for k = 0..9 and j < 2^k,
+  W[j + 2^k] = W[j] r_k and then W[j] = W[j] + W[j] r_k. This takes 1,023 multiplications.
+- The tensor is S[i][j] = sum over v of W[v]_i t(v)_j in GF(2^8), for i, j = 0..15. It is 256 bytes (2,048
+  bits) and is held in flops.
+- The batching challenges b_0..b_3 give E[u] = eq(b, u) for u = 0..15, built by the same doubling with bit k of
+  u belonging to b_k (15 multiplications).
+- The sumcheck weight is A[v] = sum over u of W[v]_u E[u], where the byte W[v]_u scales each byte of E[u].
+- The claim C_1 = sum over v of t(v) A[v] equals sum over u of E[u] times row u of S. The transcript checks it
+  from the tensor beats alone.
+
+Sumcheck
+~~~~~~~~
+
+Round k = 1..10 binds row bit k-1. With the current tables T (packed rows) and A of 2P entries, pair j is
+(T[2j], T[2j+1]) and (A[2j], A[2j+1]), and the round polynomial is g(X) = c0 + c1 X + c2 X^2 with
+
+- c0 = sum T[2j] A[2j]
+- c2 = sum (T[2j] + T[2j+1]) (A[2j] + A[2j+1])
+- c1 = sum T[2j] (A[2j] + A[2j+1]) + (T[2j] + T[2j+1]) A[2j]
+
+The block sends c0 and c2 only. The sum over the round's variable must give the running claim, g(0) + g(1) =
+C_k. Since g(0) = c0 and g(1) = c0 + c1 + c2, the two c0 terms cancel in characteristic 2 and leave
+c1 + c2 = C_k, so the transcript recovers c1 = C_k + c2.
+
+On challenge rho_k the tables fold in place, T[j] = T[2j] + rho_k (T[2j] + T[2j+1]) and likewise A. The next
+claim is C_(k+1) = g(rho_k) = c0 + c1 rho_k + c2 rho_k^2, and it equals the sum of T[j] A[j] over the folded
+tables. After rho_10 a single entry remains in each table, and the final beat carries T[0] and A[0]. The
+transcript checks T[0] A[0] = C_11, the last round's g(rho_10).
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model (model/rsu_model.py, plain Python 3) computes a chunk's 19 result beats from its 512 column
+beats and 24 challenges, in the order and format that the result port gives them. It builds the GF(2^8) table
+from the tower definition and multiplies in GF(2^128) by Karatsuba down to that table. While it runs, it checks
+the claim identity from both sides, c1 = C_k + c2 and g(0) + g(1) = C_k in each round, that the folded tables
+sum to g(rho_k), that T[0] A[0] equals g_10(rho_10), and that T[0] and A[0] equal the multilinear extensions of
+t and A at (rho_1..rho_10).
+
+``python3 model/rsu_model.py --selftest`` also checks the multiplier against a second reading of the definition
+(no Karatsuba), X_k^2 = X_(k-1) X_k + 1 at each level, a^(2^n - 1) = 1 in both fields, the column packing, W
+and E against their direct products, the array's multiplier-to-byte map at N = 32, 64 and 128, and the
+known-answer files. It exits with a non-zero status on any failure, and it failed as intended on a multiplier
+without the m1 X_(k-1) term. ``python3 model/rsu_model.py --write-cases tests/cases`` writes the known answers
+(GF(2^8) and GF(2^128) products, and one whole chunk from a fixed seed), and ``--results COLUMNS CHALLENGES``
+prints the result beats of any chunk given as two hex files.
+
+Chunk sequence
+--------------
+
+A chunk moves through the block in nine steps. The beat formats are given in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 10 62
+
+   * - Step
+     - Port
+     - Beats
+     - Work
+   * - 1
+     - challenge in
+     - 10
+     - evaluation point r_0..r_9
+   * - 2
+     - column in
+     - 512
+     - 16 columns of 1,024 bytes, in 4 blocks of 256 rows, column 0 first in each block
+   * - 3
+     -
+     -
+     - the weight expander builds W in the weight store while the packer fills the data store
+   * - 4
+     -
+     -
+     - the subfield array accumulates S, one packed row every 256/N cycles
+   * - 5
+     - result out
+     - 8
+     - the tensor S, two rows a beat
+   * - 6
+     - challenge in
+     - 4
+     - batching challenges b_0..b_3
+   * - 7
+     -
+     -
+     - the expander forms E in the accumulator, and the array in batching mode turns W into A in place
+   * - 8
+     - result out
+     - 1
+     - round 1 polynomial
+   * - 9
+     - challenge in, result out
+     - 10, 10
+     - rho_1..rho_9 each give the next round polynomial, and rho_10 gives the final beat with res_last
+
+A challenge is consumed when the block reaches its step, and it can arrive early. The tensor beats must leave
+before step 7, because E is built in the accumulator that holds S. Columns of the next chunk can arrive while the
+data store still holds the current chunk, and the transpose memories absorb up to 256 of them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Unit
+     - Job
+     - Planned cells (N = 64)
+   * - column packer
+     - ingress skid, four 64x256 transpose memories in two ping-pong halves, a 16 x 16 byte corner-turn register
+       (2,048 flops), two packed rows per cycle into the data store
+     - 5,500
+   * - data store
+     - four 256x128 memories, bank muxes, read registers
+     - 2,000
+   * - weight store
+     - four 256x128 memories, bank muxes, read registers
+     - 2,000
+   * - weight expander
+     - one pipelined GF(2^128) multiplier (3 stages, about 12,700 gates and 1,650 pipeline flops), doubling
+       schedule for W, E for the batching step, in-place writes
+     - 15,000
+   * - subfield multiply array
+     - N GF(2^8) multipliers (about 150 cells each with operand flops and select), the 2,048-bit accumulator with
+       its XORs, load muxes and drain (about 8,000 cells at any N), XOR trees for batching mode
+     - 17,600
+   * - sumcheck engine
+     - one pipelined GF(2^128) multiplier, pair registers, fold adders, c0 and c2 accumulators
+     - 16,500
+   * - sequencer
+     - chunk phase control, port handshakes, progress counters
+     - 800
+   * - register port
+     - reg_clk request/acknowledge port, CONTROL, STATUS, ID and CHUNKS, synchronizers
+     - 700
+   * - result and challenge ports
+     - 256-bit result mux and skid buffer, 128-bit challenge skid buffer
+     - 1,500
+
+Multiplier m of the array is (i, g) with i = 0..15 and g = 0..N/16-1. In phase p = 0..256/N-1 of a row it
+multiplies W[v]_i by byte j = (256/N) g + p of its second operand. Each (i, j) pair is covered once per row.
+
+- In tensor mode the second operand is the packed row, and the product is XORed into S[i][j].
+- In batching mode the accumulator holds E (E[u] in row u, loaded after the tensor has drained), the second
+  operand is S[i][j] itself, and the products are XOR-reduced over i to give byte j of A[v].
+
+Each weight byte W[v]_i therefore fans out to N/16 multipliers and each packed-row byte to 16.
+
+N is 32, 64 or 128, planned at 64. The estimate totals about 61,600 cells at N = 64, 56,800 at N = 32 and
+71,200 at N = 128, with about 13,800 flops. The first synthesis counts the cells, and N is set to the value whose
+placed count comes nearest 50,000. If that count is still far from 50,000, we correct the planned size to it and
+pad or cut nothing. The throughput budget below follows N.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 8 48
+
+   * - Group
+     - Kit macro
+     - Size (um)
+     - Count
+     - Access
+   * - transpose
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - 4
+     - two per ping-pong half, the write half takes one beat a cycle, the read half gives two words a cycle
+   * - data
+     - fakeram_256x128
+     - 16.72 x 84.00
+     - 4
+     - the packer writes two rows a cycle, the array reads one row per 256/N cycles, the sumcheck makes two reads
+       and one write per pair
+   * - weight
+     - fakeram_256x128
+     - 16.72 x 84.00
+     - 4
+     - the expander makes one read and two writes per product, the array one read per row (and one write in
+       batching mode), the sumcheck as for data
+
+- All macros are single-port with full-word writes and a registered read. Row v lives in bank v[1:0] at address
+  v[9:2] in both stores.
+- Each macro sits behind a wrapper, and its read data is captured in flops beside the macro before any mux. The
+  behavioural models of both macros are our own, since fakeram7_64x256 ships none.
+- A store client issues a read in cycle t and sees its word in cycle t+3 (one request register in the store,
+  the macro, and the read register). A write in cycle t is seen by reads issued from cycle t+1 on.
+- The kit gives typical-only Liberty views for the macros (218 ps clock to output). Sign-off derates them by 10%,
+  and the figures that rest on them are estimates. That covers the macro timing paths, the 6 mW a macro that
+  we assume for power, and the IR-drop figures.
+
+Throughput and latency
+----------------------
+
+Chunk interval
+~~~~~~~~~~~~~~
+
+The sustained workload offers columns every cycle and each challenge in the cycle after the result beat that it
+depends on. It reports
+
+- ``FIGURE chunk_cycles``, the mean interval between the final beats of consecutive chunks,
+- ``FIGURE subfield_multipliers``, N as read from the ID register,
+- ``FIGURE round_overhead_cycles``, defined under round latency below.
+
+The two array passes take 2 x 1,024 rows x 256/N cycles = 2 x 262,144/N cycles, and everything else must fit in
+8,192 cycles, so the limit is chunk_cycles - 2 x 262,144/N <= 8,192. The budget per phase is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Phase
+     - N = 32
+     - N = 64
+     - N = 128
+   * - evaluation point and W build
+     - 1,100
+     - 1,100
+     - 1,100
+   * - tensor pass (1,024 rows x 256/N, plus 24 to fill and drain)
+     - 8,216
+     - 4,120
+     - 2,072
+   * - tensor drain, batching challenges, E
+     - 60
+     - 60
+     - 60
+   * - batching pass
+     - 8,216
+     - 4,120
+     - 2,072
+   * - round 1 (512 pairs x 4, plus 12)
+     - 2,060
+     - 2,060
+     - 2,060
+   * - rounds after rho_1..rho_10 (sum of 4P + 14, P = 512 down to 1)
+     - 4,232
+     - 4,232
+     - 4,232
+   * - total
+     - 23,884
+     - 15,692
+     - 11,596
+   * - limit (2 x 262,144/N + 8,192)
+     - 24,576
+     - 16,384
+     - 12,288
+   * - margin
+     - 692
+     - 692
+     - 692
+
+The work outside the array passes is 7,500 cycles at any N, which leaves 692 cycles of margin. Column ingress
+of the next chunk (512 beats, at most about 640 cycles with the read-out of absorbed blocks) runs under the W
+build and does not add to the interval. The W build figure assumes the expander's bank schedule of about 1,050
+cycles plus the ten challenge beats.
+
+Round latency
+~~~~~~~~~~~~~
+
+Each challenge depends on the previous round polynomial, which puts the round latency on the chunk's critical
+path. For a challenge rho_k that folds P pairs (P = 512 for rho_1 down to 1 for rho_10), latency counts from the
+cycle in which the challenge is accepted to the cycle in which the beat that it produces is accepted with
+res_ready high. It must be at most 4P + 14 cycles, and ``round_overhead_cycles`` is the largest (latency - 4P)
+over rho_1..rho_10 of every chunk in the run. Round 1's beat follows the batching pass and is not a folding round, so
+it is not counted.
+
+The 14 cycles split into the challenge input register (1), the sumcheck engine (12, from its ch_valid and
+ch_ready to its beat_valid) and the result output register (1). With a single multiplier of depth D and the
+next pair prefetched before the challenge arrives, the engine's path is fold D, pair register 1, polynomial D and
+accumulate 1. At D = 3 the whole overhead is 1 + 3 + 1 + 3 + 1 + 1 = 10, and 4 cycles remain. D must stay at 3 or
+below.
+
+Ingress rate
+~~~~~~~~~~~~
+
+The packer accepts a chunk's 512 column beats back to back when it starts empty and the data store is free. That
+is the pseudo-channel rate (32 DQ at 8 Gb/s, 256 bits at 1 GHz), and the testbench asserts it. The corner turn
+has no slack at this rate, since it writes two packed rows a cycle with odd and even columns in different
+transpose memories. A chunk that arrives while the data store is busy sees the gaps given in the interface
+specification.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 32 30
+
+   * - Clock
+     - Port
+     - Period
+     - Registers
+   * - clk
+     - clk
+     - 1.0 ns
+     - all but the register port
+   * - reg_clk
+     - reg_clk
+     - 4.0 ns, asynchronous to clk
+     - register port
+   * - shift (mode shift)
+     - clk and reg_clk
+     - 10 ns on each pin
+     - all scan flops
+
+- Modes are ``func`` and ``shift``. In func, scan_en is 0 by case analysis. In shift, scan_en is 1 and both
+  clock pins carry the tester's 100 MHz clock.
+- Clock gates are wrapped ICG cells with scan_en on their test enable. They cover the accumulator groups, the two
+  GF(2^128) multipliers when idle, and the corner-turn register.
+- An ICGx1 reaches 100 ps of slew at about 7 fF at SS. Each gate therefore drives only the first buffer of its
+  subtree.
+- We build the tree to sign-off's ASAP7 clock-pin slew of 60 ps at the typical corner. That is about 80 to 95 ps
+  at SS, inside the SDC's 100 ps clock-path limit at all corners. The SRAM clock pins hang on the register tree
+  rather than on a separate macro tree.
+- The crossings between clk and reg_clk are bounded by set_max_delay of 1.0 ns, which also bounds the skew among
+  the bits of the Gray-coded CHUNKS count.
+
+Resets
+~~~~~~
+
+- rst_core_n (clk) and rst_reg_n (reg_clk) are active low and asynchronous at the pin. Each passes through a
+  three-stage reset synchronizer in its own clock, and the raw pin feeds only the first stage's D input.
+- Logic flops reset synchronously from stage 3, and only control flops are reset.
+- The port handshake flops (col_ready, chal_ready, res_valid, reg_ack) reset while stage 2 or stage 3 is in
+  reset. They enter reset one cycle before the logic behind them and leave it with that logic, so no handshake
+  completes on the edge at which the logic enters or leaves reset.
+- Core control (CONTROL.enable and the framing-error clear) lives in the clk domain. A register write reaches it
+  through a four-phase request and acknowledge, and the core acts when it sees the request high and its own
+  acknowledge low. A register reset only drops the request and changes no core state. Both writes are
+  idempotent, so a core reset in mid-handshake that repeats one is harmless.
+- Register reads are served in reg_clk from synchronized copies and work while the core is in reset.
+- A core reset discards every beat accepted since the last chunk whose final beat left the block, including
+  beats of the next chunk already absorbed. It returns CHUNKS to 0, clears the framing error and sets enable
+  to 1. A register reset alone leaves the core's traffic and state as they were.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin must be held low for at least 32 ns (8 reg_clk periods, 32 clk periods) with both clocks
+running, and at power-up both pins are held low together for at least that long. We derive the figure from the
+worst case, which is a joint reset that must clear a stale crossing request left by power-up or by a write in
+flight. Times are the latest ones unless marked, count from the pins' falling edge, and use T_reg = 4 ns and
+T_clk = 1 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Event
+     - Time
+     - Rule
+   * - stage 1 of the reg_clk synchronizer captures the low pin (the first edge may go metastable)
+     - 8 ns
+     - 2 T_reg
+   * - stage 3 asserts the register logic reset
+     - 16 ns
+     - 2 T_reg more
+   * - the crossing request flop clears on the next edge
+     - 20 ns
+     - 1 T_reg
+   * - the low request crosses (1.0 ns), is captured and passes the two-flop synchronizer in clk
+     - 24 ns
+     - 1 ns + 3 T_clk
+   * - the core logic leaves reset, at the earliest
+     - L + 2 ns
+     - 2 T_clk after the rise
+   * - so the core still holds its reset when it first sees the request low if
+     - L >= 22 ns
+     -
+
+- With L = 32 ns the core sees the request low 10 ns before its logic can leave reset, so a stale request
+  cannot act on a core that has just been reset.
+- The four-phase handshake is back at idle when the register logic leaves reset. The core drops its acknowledge
+  by 25 ns, and the low acknowledge has passed the reg_clk synchronizer by 38 ns, before the earliest release of
+  the register logic at 32 + 8 = 40 ns.
+- A core reset is visible in the registers. The core_in_reset flop and the CHUNKS count change by 6 ns, and the
+  register side has taken both (two agreeing samples for CHUNKS) by 24 ns, while the core is still in reset.
+- One cycle of stage 3 clears the pipelines, because each pipeline's valid flags are control flops. The
+  pipelines therefore add nothing to the length.
+- The 32 ns figure is a whole number of periods of both clocks and leaves 10 ns of margin on the joint case.
+  Shorter pulses are not supported.
+
+Floorplan
+---------
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is a rectangle 1.25 wide for 1 high, and its size is fixed at RTL freeze. Starting utilization is
+(standard-cell area after the scan swap + macro area) / core area = 56%. It is measured at one stage only, at the
+floorplan just after the flops are swapped to scan flops and before the tree, repair and taps. Synthesis writes
+plain flops, so the core is sized from the synthesized area plus the computed swap difference:
+
+- core area = (A_synth + F x (0.3645 - 0.2916) + 17,460.24) / 0.56 um2, where F is the number of flops that
+  the swap changes from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2) and 17,460.24 um2 is the macro area
+  (4 x 33.25 x 46.80 + 8 x 16.72 x 84.00)
+- width = sqrt(1.25 x core area), height = width / 1.25, each rounded up to the site (0.054 um) and row
+  (0.27 um) grid
+
+The rounding moves utilization by less than 0.1 point, and the floorplan check accepts 56% within 0.5 point.
+With the planned estimate of about 10,000 um2 of cells after the swap (F near 13,800 adds about 1,000 um2), the
+core is near 248 x 198 um.
+
+The data and weight columns stack two 84 um macros with a channel of about 20 um between them, so the core
+must stay at least 188 um high (10 um of channel and 5 um from each edge). That holds down to a core area of
+44,180 um2, or about 7,300 um2 of cells after the swap. A smaller netlist needs a decision on the outline before
+the floorplan is frozen.
+
+Measured figures, to be filled from the first synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Planned
+     - Measured
+   * - subfield multipliers N
+     - 64
+     -
+   * - placed cells
+     - 61,600
+     -
+   * - flops swapped (F)
+     - 13,800
+     -
+   * - synthesized cell area (um2)
+     - 9,000
+     -
+   * - core outline (um)
+     - 248 x 198
+     -
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The data flow runs west to east, so the macros stand in columns that face the logic they serve. Each macro has
+its signal pins on one long edge on M4 (the west edge in R0), and orientations are R0 and MY only. A column
+whose pins must face east is placed MY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Band, west to east
+     - Width (um)
+     - Orientation
+     - Contents
+   * - ingress
+     - 6
+     -
+     - column ingress registers at the west pins
+   * - transpose, west pair
+     - 37.25
+     - MY
+     - two fakeram7_64x256, stacked, pins facing east
+   * - packer channel
+     - 12
+     -
+     - corner-turn register and packer control
+   * - transpose, east pair
+     - 37.25
+     - R0
+     - two fakeram7_64x256, stacked, pins facing west
+   * - data, west column
+     - 20.72
+     - MY
+     - two fakeram_256x128, stacked, pins facing east
+   * - data-store channel
+     - 10
+     -
+     - data read registers and bank muxes
+   * - data, east column
+     - 20.72
+     - R0
+     - two fakeram_256x128, stacked, pins facing west
+   * - subfield array
+     - 24
+     -
+     - multipliers, accumulator, batching XOR trees, sequencer
+   * - weight, west column
+     - 20.72
+     - MY
+     - two fakeram_256x128, stacked, pins facing east
+   * - weight-store channel
+     - 12
+     -
+     - weight read registers, bank muxes, expander store side
+   * - weight, east column
+     - 20.72
+     - R0
+     - two fakeram_256x128, stacked, pins facing west
+   * - east
+     - 26.62
+     -
+     - weight expander, sumcheck engine, challenge and result ports
+
+Macro column widths include a 2 um keep-out halo on each side, and each macro has that halo on all four edges.
+The widths are for the planned 248 um core and scale with the measured one.
+
+- The transpose group (93.6 um of macros, 4 um apart) is centred on the height of the west edge. The free area
+  above and below it holds the packer logic at low density, and the register port sits there under the north
+  pins.
+- East of the transposes about 72 um of width is free of macros and halos, and it holds about 8,900 of the
+  10,000 um2 of cells. Local utilization there is near 60%, against 56% overall. We keep the channels between
+  facing columns narrow for this reason, and the expander spreads into the weight-store channel.
+- The halos and channels leave room for the read registers at the macro pin edges and for the hold buffers
+  that B0 will add there.
+- Macros block M1 to M4, and signals cross them on M5 to M7. The accumulator drains east toward the result port.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 56 18
+
+   * - Edge
+     - Layers
+     - Ports
+     - Pins
+   * - west
+     - M4, M6
+     - col_valid, col_last, col_data[255:0], col_ready
+     - 259
+   * - east
+     - M4, M6
+     - chal_valid, chal_data[127:0], chal_ready (north part), res_ready, res_valid, res_last, res_data[255:0]
+       (south part)
+     - 389
+   * - north
+     - M5, M7
+     - clk near the middle, reg_clk, rst_core_n, rst_reg_n, reg_* (73), scan_en, scan_in[7:0],
+       scan_out[7:0]
+     - 94
+   * - south
+     -
+     - none
+     - 0
+
+Pins alternate between their two layers along the edge. At 389 pins on a 198 um edge the pitch on each layer is
+about 1 um, far above the M4 and M6 track pitch.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry only the supply mesh. The block is fed from the chip's bumps over it,
+16 um pads on a 50 um grid for each rail, with VDD and VSS offset by half a pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - Layer
+     - Direction
+     - Use
+     - Starting pitch
+   * - M1, M2
+     - along rows
+     - cell rails
+     - 0.54 um
+   * - M5
+     - vertical
+     - straps over the core, and across each macro on its M4 supply pins
+     - 5.4 um, 2.7 um over the SRAM columns
+   * - M6
+     - horizontal
+     - straps over the core
+     - 5.4 um
+   * - M7
+     - vertical
+     - straps that join M6 to M8 (M6 and M8 are both horizontal and would meet only by chance)
+     - 10.8 um
+   * - M8
+     - horizontal
+     - mesh
+     - 25 um, VDD and VSS alternating
+   * - M9
+     - vertical
+     - mesh, one strap under each column of pads
+     - 25 um, VDD and VSS alternating
+
+- Each pad is given to sign-off as four points 4 um apart along the M9 strap under it (power.sources), because a
+  single point per pad overstates the drop.
+- Static IR drop must stay within 3% per rail at the workload's power. The block is flat and is fed directly by
+  the bumps, and the whole 3% is its own from the bump to the cell rail.
+- With each SRAM at 6 mW the macros draw 72 mW, and the logic adds about 30 mW. That is about 2.1 W/mm2 over the
+  core, but the SRAM columns draw about 3.8 W/mm2 locally, so the grid is densest over them. These are estimates.
+- An early static analysis with the SRAM currents runs before the floorplan is frozen and sets the final pitches.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival. Inputs are driven by BUFx4_ASAP7_75t_R and outputs carry 5 fF.
+Minimum input and output delays are 0. The time left inside the block is the period less the external delay and
+the 30 ps setup uncertainty. It covers the wire, buffers, the register's setup and its clock offset from the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Left, inputs
+     - Left, outputs
+   * - col_*
+     - clk
+     - 550 ps
+     - 550 ps
+     - 420 ps
+     - 420 ps
+   * - chal_*, res_*
+     - clk
+     - 400 ps
+     - 450 ps
+     - 570 ps
+     - 520 ps
+   * - reg_*
+     - reg_clk
+     - 1.6 ns
+     - 1.6 ns
+     - 2.37 ns
+     - 2.37 ns
+   * - all ports in shift
+     - 10 ns
+     - 1.6 ns
+     - 1.6 ns
+     - 8.37 ns
+     - 8.37 ns
+
+All ports are registered at the boundary, and a skid buffer makes each ready a flop. A column input reaches its
+register with about 290 ps of slack at SS by our estimate, which leaves room for the skew at the port
+registers.
+
+- Uncertainty is 30 ps for setup and 5 ps for hold (10 ps in B0) on all clocks.
+- Derates are 5% OCV on cells and nets and 10% on the typical-only memories.
+- Data slew is at most 150 ps (110 ps in B0). Clock paths are held to 100 ps in the SDC and built to 60 ps at
+  the typical corner.
+- The reset pins are asynchronous, and their paths into the first synchronizer stage are cut by an exception
+  because the three stages resolve a late edge.
+- scan_in reaches only SI pins that scan_en deselects in func. Its func-mode timing is cut by an exception that
+  gives this reason, and a testbench check shows that scan_in changes nothing in func.
+- Planned register stages are a register after each memory read and after each bank mux, a distribution
+  register at each array multiplier, a register after each batching XOR tree, and 3 stages in each GF(2^128)
+  multiplier.
+
+Vt and hold buffers
+-------------------
+
+- RVT and LVT are the default. SLVT is at most 28% of the cells.
+- Hold buffers stay under 8% of the standard-cell area in A0 and after the B0 ECO.
+
+Scan
+----
+
+- We use 8 chains. Chains 0 to 6 hold the clk flops and chain 7 the reg_clk flops. The clk chains differ in
+  length by at most one flop.
+- Flops are swapped to scan flops after the floorplan and stitched by location after global placement.
+- scan_out is ANDed with scan_en and is 0 in func. No chain ends on a synchronizer's first stage.
+- The shift is tested by a simulation through all chains at 100 MHz on both clock pins.
+
+B0 ECO
+------
+
+B0 is a second configuration on the routed A0 database with the same limits and a frozen table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - A0
+     - B0
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - data slew
+     - 150 ps
+     - 110 ps
+   * - setup at SS
+     - clean
+     - clean
+   * - frozen
+     -
+     - clock tree, macros, pins, outline
+   * - allowed changes
+     -
+     - resize or add cells, at most 3% of standard cells moved
+   * - hold buffers, SLVT share
+     - 8% of area, 28% of cells
+     - 8% of area, 28% of cells
+
+The RTL and scripts of A0 stay as they are, so that make can rebuild the A0 database. The ECO is a script on
+that database. The room kept beside the macro pin edges is where most B0 hold buffers will go.
