@@ -32,11 +32,10 @@ module rsu_skid #(
     end
   end
 
+  // The data enables leave in_valid out, so the input port's late arrival reaches only one mux.
   always_ff @(posedge clk) begin
-    if (out_free & skid_valid) begin
-      out_data <= skid_data;
-    end else if (out_free & accept) begin
-      out_data <= in_data;
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : in_data;
     end
   end
 
@@ -52,7 +51,7 @@ module rsu_skid #(
   end
 
   always_ff @(posedge clk) begin
-    if (~out_free & accept) begin
+    if (~out_free & ~skid_valid) begin
       skid_data <= in_data;
     end
   end
