@@ -120,7 +120,7 @@ module rsu_subfield_array
   end
 
   // ARRAY CONTROL REGISTERS
-  // Each cell selects byte PHASES*g + select; the select lags the issue phase by SELECT_STAGE.
+  // Each cell selects byte PHASES*g + select, where the select lags the issue phase by SELECT_STAGE.
   logic [PHASE_BITS-1:0] select_q;
   logic [PHASES-1:0]     accumulate_q;
 

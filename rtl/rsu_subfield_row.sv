@@ -1,4 +1,4 @@
-// One row of the subfield array: its multipliers and its accumulator row behind per-phase clock gates.
+// One row of the subfield array with its multipliers and its accumulator row behind per-phase clock gates.
 module rsu_subfield_row
   import rsu_pkg::*;
 (

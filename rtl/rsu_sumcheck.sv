@@ -27,8 +27,8 @@ module rsu_sumcheck
 );
 
   // Round 1 reads a pair every two cycles and multiplies (T0, A0) and (T0 + T1, A0 + A1).
-  // A fold round takes a window of four cycles per pair: fold T, fold A, one polynomial product, one free slot.
-  // Pair j + 1 is read during window j, so the pair registers never wait; window P reads pair 0 of the next round.
+  // A fold round takes a window of four cycles per pair, with slots for fold T, fold A, one polynomial product
+  // and one free slot. Pair j + 1 is read during window j, and window P reads pair 0 of the next round.
   localparam int C0_STAGE = RD_LATENCY + 1;
   localparam int C2_STAGE = RD_LATENCY + 2;
 
@@ -309,7 +309,7 @@ module rsu_sumcheck
   );
 
   // PRODUCT TAGS
-  // first: the product starts its sum; last: the product ends the round
+  // first marks the product that starts its sum, last the product that ends the round
   kind_t      tag_kind [3];
   logic [2:0] tag_first;
   logic [2:0] tag_last;

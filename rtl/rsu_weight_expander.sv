@@ -25,7 +25,7 @@ module rsu_weight_expander
 );
 
   // Product n of round k reads entry j and writes j (first write) and j + 2^k (second write).
-  // Stage s is s cycles after the read request: read data at RD_LATENCY, multiplier input one later.
+  // Stage s is s cycles after the read request, with read data at RD_LATENCY and the multiplier input one later.
   localparam int LOAD_STAGE = RD_LATENCY;
   localparam int MUL_STAGE = RD_LATENCY + 1;
   localparam int FIRST_STAGE = MUL_STAGE + 3;
@@ -42,7 +42,7 @@ module rsu_weight_expander
   // UNIT STATE
   logic       busy;
   logic       build_e;
-  logic [3:0] last_round;
+  logic [3:0] last_round;      // r_9 or b_3
   logic       issuing;
   logic [3:0] round;
   logic [9:0] index;
@@ -60,6 +60,7 @@ module rsu_weight_expander
   logic [1:0]   challenge_load;
   logic [1:0]   challenge_free;
 
+  assign last_round = build_e ? 4'd3 : 4'd9;
   assign ch_ready = busy & (fill_round <= last_round) & ~challenge_full[fill_round[0]];
   assign accept = ch_valid & ch_ready;
 
@@ -155,7 +156,6 @@ module rsu_weight_expander
     if (rst) begin
       busy <= 1'b0;
       build_e <= 1'b0;
-      last_round <= '0;
       issuing <= 1'b0;
       round <= '0;
       index <= '0;
@@ -171,7 +171,6 @@ module rsu_weight_expander
     end else if (start_w | start_e) begin
       busy <= 1'b1;
       build_e <= start_e;
-      last_round <= start_e ? 4'd3 : 4'd9;
       issuing <= 1'b1;
       round <= '0;
       index <= '0;
