@@ -2,7 +2,7 @@
 package rsu_pkg;
 
   // ARRAY SIZE
-  localparam int N = 64;                 // subfield multipliers: 32, 64 or 128
+  localparam int N = 32;                 // subfield multipliers: 32, 64 or 128
   localparam int PHASES = 256 / N;       // cycles per packed row
   localparam int GROUPS = N / 16;        // multipliers per weight byte
 
