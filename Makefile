@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# SOURCES
+# design.json is the one list of RTL files, package first.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/rsu.toml
+
+# CONTENT STAMPS
+# $(call content_stamp,FILES,TEXT) rewrites the target only when the contents of FILES or TEXT change,
+# so a stage is redone for a real change and never for a new date alone.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.tmp
+@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv -f $@.tmp $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS AND EQUIVALENCE
+include tools/synth.mk
+
+# LAYOUT
+# tools/layout.mk gives floorplan to GDS and the hand-off views, with build/layout/placed.def,
+# build/layout/final.def and build/layout/final.gds as its results.
+ifneq ($(wildcard tools/layout.mk),)
+include tools/layout.mk
+else
+LAYOUT_TARGETS := floorplan place cts route layout views
+.PHONY: $(LAYOUT_TARGETS)
+$(LAYOUT_TARGETS):
+	@echo "$@: the layout flow is not in this checkout yet"; exit 1
+endif
+
+# SIGN-OFF
+.PHONY: check early signoff ci
+check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/check
+
+# The placed DEF once the layout flow exists, else the synthesized netlist.
+EARLY_INPUT = $(if $(wildcard build/layout/placed.def),build/layout/placed.def,$(SYNTH_DIR)/rsu.v)
+early: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+ci: check synth equivalence early
+
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH_DIR) build/signoff

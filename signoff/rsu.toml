@@ -1,0 +1,64 @@
+include = "signoff/rsu.limits.toml"
+design = "design.json"
+
+# Early runs take build/layout/placed.def on the command line (make early).
+[files]
+synth = "build/synth/rsu.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "asynchronous reset pins, each taken through the reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_control_cross.request*"]
+reason = "CONTROL write request of the four-phase handshake, a level held until the core's acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_control_cross.enable_hold*", "u_reg_port.u_control_cross.clear_hold*"]
+reason = "CONTROL data, loaded only as the request rises and held until it falls, and sampled by the core only on a new synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_control_cross.core_ack*", "u_reg_port.u_control_cross.core_enable*"]
+reason = "acknowledge of the CONTROL handshake, and the core's enable read back through CONTROL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.busy_launch*", "u_reg_port.error_launch*", "u_reg_port.core_running*"]
+reason = "STATUS bits busy, framing error and core in reset, each a single bit from a core register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_chunks_cross.gray[*"]
+reason = "CHUNKS as a Gray count, taken by the register side only when two consecutive samples agree"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
