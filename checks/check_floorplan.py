@@ -287,8 +287,8 @@ def main():
     settings = read_settings(options.settings)
     check(abs(float(settings["target_utilization"]) - UTILIZATION) < 1e-9,
           "settings: target_utilization %s, not %s" % (settings["target_utilization"], UTILIZATION))
-    check(abs(float(settings["die_aspect"]) - ASPECT) < 1e-9,
-          "settings: die_aspect %s, not %s" % (settings["die_aspect"], ASPECT))
+    check(abs(float(settings["aspect"]) - ASPECT) < 1e-9,
+          "settings: aspect %s, not %s" % (settings["aspect"], ASPECT))
     check(settings["max_routing_layer"] == SIGNAL_LAYERS[-1],
           "settings: max_routing_layer %s, not %s" % (settings["max_routing_layer"], SIGNAL_LAYERS[-1]))
     check(settings["min_routing_layer"] in SIGNAL_LAYERS,
@@ -327,6 +327,8 @@ def main():
     aspect = die_width / die_height
     check(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE, "die aspect %.4f, target %.2f" % (aspect, ASPECT))
     core = core_box(design)
+    core_aspect = (core[2] - core[0]) / (core[3] - core[1])
+    check(abs(core_aspect / ASPECT - 1) <= ASPECT_TOLERANCE, "core aspect %.4f, target %.2f" % (core_aspect, ASPECT))
     check(core == core_box(swap), "core moved after the scan swap")
 
     # MACROS
@@ -495,8 +497,8 @@ def main():
         recorded = [int(m) for m in re.findall(r"^chain \d+ clock \S+ length (\d+)", open(chains_file).read(), re.M)]
         check(recorded == lengths, "chain record lengths %s differ from the layout's %s" % (recorded, lengths))
 
-    print("utilization after the scan swap %.2f%%, die %.3f x %.3f um, aspect %.4f" %
-          (100 * measured, die_width, die_height, aspect))
+    print("utilization after the scan swap %.2f%%, die %.3f x %.3f um (aspect %.4f), core %.3f x %.3f um (aspect %.4f)" %
+          (100 * measured, die_width, die_height, aspect, (core[2] - core[0]) / units, (core[3] - core[1]) / units, core_aspect))
     print("%d macros, %d ports, scan chains %s" % (len(macros), len(design["pins"]), lengths))
     for message in failures[:40]:
         print("FAIL", message)

@@ -1,0 +1,2 @@
+# CLOCK TREE
+# Built after placement; the settings follow with the tree stage.

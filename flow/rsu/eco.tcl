@@ -1,0 +1,2 @@
+# ECO
+# Written on the routed database for the B0 stepping.

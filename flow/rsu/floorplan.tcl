@@ -1,0 +1,157 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+set core_cy [expr {($core_ly + $core_uy) / 2.0}]
+
+# MACRO GROUPS
+set transpose [macros_of $transpose_master]
+set data {}
+set weight {}
+foreach inst [macros_of $store_master] {
+  if {[string match $data_store_pattern [$inst getName]]} {
+    lappend data $inst
+  } elseif {[string match $weight_store_pattern [$inst getName]]} {
+    lappend weight $inst
+  }
+}
+if {[llength $transpose] != 4 || [llength $data] != 4 || [llength $weight] != 4} {
+  error "expected 4 transpose, 4 data and 4 weight memories, found\
+    [llength $transpose], [llength $data], [llength $weight]"
+}
+
+# Macro corners go on 0.432 um in x (sites and M5 tracks) and 2.16 um in y
+# (rows and M4 tracks), so every pin of either orientation lands on a track.
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# Place a column of macros bottom up, centred on the core.
+proc place_column {insts x gap orient} {
+  lassign [master_size [lindex $insts 0]] width height
+  set total [expr {[llength $insts] * $height + ([llength $insts] - 1) * $gap}]
+  set y [expr {$::core_cy - $total / 2.0}]
+  if {$total > $::core_uy - $::core_ly - 2.0 * [lindex $::row_halo 1]} {
+    error "a column of [llength $insts] [[[lindex $insts 0] getMaster] getName] does not fit the core height"
+  }
+  foreach inst $insts {
+    place_macro -macro_name [$inst getName] -orientation $orient \
+      -location [list [snap $x 0.432] [snap $y 2.16]]
+    set y [expr {$y + $height + $gap}]
+  }
+  return [expr {[snap $x 0.432] + $width}]
+}
+
+# MACRO COLUMNS, WEST TO EAST
+# MY turns a macro's pins to its east edge, so each pair faces its channel.
+lassign [master_size [lindex $transpose 0]] transpose_width
+lassign [master_size [lindex $data 0]] store_width
+set fixed_width [expr {2 * $transpose_width + 4 * $store_width + $ingress_band + $packer_channel \
+                         + $transpose_to_data + $data_channel + $weight_channel}]
+set free_width [expr {$core_ux - $core_lx - $fixed_width}]
+set array_band [expr {$free_width * $array_share}]
+
+set x [expr {$core_lx + $ingress_band}]
+set x [place_column [lrange $transpose 0 1] $x $transpose_gap MY]
+set x [place_column [lrange $transpose 2 3] [expr {$x + $packer_channel}] $transpose_gap R0]
+set x [place_column [lrange $data 0 1] [expr {$x + $transpose_to_data}] $store_gap MY]
+set x [place_column [lrange $data 2 3] [expr {$x + $data_channel}] $store_gap R0]
+set x [place_column [lrange $weight 0 1] [expr {$x + $array_band}] $store_gap MY]
+set x [place_column [lrange $weight 2 3] [expr {$x + $weight_channel}] $store_gap R0]
+set east_band [expr {$core_ux - $x}]
+if {$array_band < $data_channel || $east_band < $data_channel} {
+  error [format "array band %.2f um or east band %.2f um is narrower than a store channel" $array_band $east_band]
+}
+puts [format "array band %.2f um, east band %.2f um" $array_band $east_band]
+
+foreach inst [concat $transpose $data $weight] {
+  $inst setPlacementStatus FIRM
+}
+
+# KEEP-OUT HALOS
+# Pin edge: room for the read registers and the hold buffers of the inputs.
+set hold_area [master_area [[ord::get_db] findMaster $hold_buffer_cell]]
+set register_area [master_area [[ord::get_db] findMaster $read_register_cell]]
+foreach master_name [list $transpose_master $store_master] {
+  set master [[ord::get_db] findMaster $master_name]
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  set room [expr {$inputs * $hold_buffers_per_input * $hold_area + $outputs * $register_area}]
+  set depth [expr {$room / ([um [$master getHeight]] * $pin_edge_density)}]
+  set pin_halo($master_name) [expr {ceil($depth / 0.054) * 0.054}]
+  puts [format "%s: %d inputs, %d outputs, pin edge halo %.3f um" \
+          $master_name $inputs $outputs $pin_halo($master_name)]
+}
+foreach inst [concat $transpose $data $weight] {
+  set master_name [[$inst getMaster] getName]
+  set_macro_halo -macro_name [$inst getName] \
+    -halo [list $pin_halo($master_name) $back_halo $back_halo $back_halo]
+}
+block_macro_channels
+
+# PORT REGISTERS
+# Each boundary register keeps the whole of its port budget for the wire from its pin.
+foreach {edge patterns} $port_registers {
+  set region [odb::dbRegion_create $block port_registers_$edge]
+  $region setRegionType INCLUSIVE
+  if {$edge eq "west"} {
+    set strip [list $core_lx $core_ly [expr {$core_lx + $port_register_depth}] $core_uy]
+  } else {
+    set strip [list [expr {$core_ux - $port_register_depth}] $core_ly $core_ux $core_uy]
+  }
+  odb::dbBox_create $region {*}[lmap value $strip {dbu $value}]
+  set group [odb::dbGroup_create $region port_registers_$edge]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "no register matches $patterns"
+  }
+  puts "$edge port registers: $members"
+}
+
+# PINS
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+set die [$block getDieArea]
+place_pin -pin_name $clock_pin -layer $clock_pin_layer \
+  -location [list [snap [expr {[um [$die dx]] / 2.0}] 0.048] [um [$die yMax]]] \
+  -force_to_die_boundary
+set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
+set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+set_io_pin_constraint -pin_names [port_names [lsearch -all -inline -not $pins_north $clock_pin]] \
+  -region top:*
+place_pins -hor_layers $pin_layers_west_east -ver_layers $pin_layers_north \
+  -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,121 @@
+set design rsu
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram7_64x256 fakeram_256x128}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+set site asap7sc7p5t
+set thread_count 4
+
+# TIMING CORNERS
+set corners {slow fast}
+set corner_tag(slow) SS
+set corner_tag(fast) FF
+set report_corner slow
+set modes {func constraints/func.sdc shift constraints/shift.sdc}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# FLOORPLAN
+set aspect 1.25                      ;# width over height, of the core and of the die
+set target_utilization 0.56          ;# cells after the scan swap plus macros, over the core
+set core_margin {2.70 2.16}          ;# core to die edge in x and y, in the same ratio
+set row_halo {0.54 1.08}             ;# rows kept clear of macro sides and ends
+
+# MACRO GROUPS
+set transpose_master fakeram7_64x256
+set store_master fakeram_256x128
+set data_store_pattern {*data_store*}
+set weight_store_pattern {*weight_store*}
+
+# CHANNELS, WEST TO EAST
+set ingress_band 16.2                ;# pins to the west transpose pair
+set packer_channel 21.6              ;# between the transpose pairs
+set transpose_to_data 8.64           ;# back edges of transpose and data macros
+set data_channel 12.96               ;# between the data columns
+set weight_channel 12.96             ;# between the weight columns
+set array_share 0.45                 ;# of the width left for the array and the east band
+set transpose_gap 8.64               ;# between stacked transpose macros
+set store_gap 19.44                  ;# between stacked store macros
+
+# PORT REGISTERS
+# Registers of the port skid buffers stay in a strip along their edge.
+set port_registers {
+  west {u_packer.u_ingress.*}
+  east {u_challenge_port.u_ingress.* u_result_port.u_egress.*}
+}
+set port_register_depth 10.8
+
+# MACRO HALOS
+# The pin edge keeps global placement out of a strip that holds each output's
+# read register and five hold buffers an input at half density, so that later
+# repair and the ECO find room beside the pins.
+set hold_buffers_per_input 5
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set read_register_cell SDFHx1_ASAP7_75t_R
+set pin_edge_density 0.5
+set back_halo 1.08                   ;# keep-out on the three other edges
+
+# PINS
+set pins_west {col_*}
+set pins_east {chal_* res_*}
+set pins_north {reg_* scan_* clk reg_clk rst_core_n rst_reg_n}
+set pin_layers_west_east {M4 M6}
+set pin_layers_north {M5 M7}
+set clock_pin clk
+set clock_pin_layer M5
+
+# ROUTING LAYERS
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_layers {M8 M9}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25                  ;# well taps at most 30 um from any cell
+
+# POWER GRID
+set ir_volts 0.70                    ;# typical corner
+set macro_power_w 0.006              ;# each SRAM, estimate
+set ir_limit_pct 3.0
+set bump_pitch 50.0
+set bump_origin {12.5 12.5}          ;# first VDD pad centre
+set bump_size 16.0
+set bump_points_per_strap 4
+set bump_point_size 1.6              ;# one strap width
+set strap_m5 {0.12 2.7 0.300}        ;# width pitch offset
+set strap_m6 {0.288 5.4 0.513}
+set strap_m7 {0.544 5.4 2.0}
+set strap_m8 {1.6 5.4 1.0}
+set strap_m9 {1.6 5.0 0.7}
+set macro_strap_m5 {0.12 2.7 0.6}    ;# denser over the SRAMs
+set macro_strap_m6 {0.288 2.7 0.6}
+set macro_strap_m7 {0.544 5.4 1.0}
+set macro_grid_halo 0.54
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set layer_resistance_m8 8.4e-3       ;# extraction rules, ohm per um
+set layer_resistance_m9 8.9e-3
+
+# SCAN
+set scan_swap_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains 8
+set scan_chain_clocks {clk clk clk clk clk clk clk reg_clk}
+set scan_out_cell AND2x2_ASAP7_75t_R
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 24
+set sync_first_stage_patterns {*sync.stage1*}  ;# rsu_sync first stage, also in rsu_reset_sync
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
