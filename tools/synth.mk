@@ -73,3 +73,6 @@ $(1): $(3)/equivalent
 endef
 
 $(eval $(call eqcheck_rules,equivalence,$(SYNTH_DIR)/rsu.v,$(SYNTH_DIR)/eqcheck))
+
+# The last netlist of the placement flow, scan stitched and repaired, against the RTL.
+$(eval $(call eqcheck_rules,equivalence-placed,build/layout/placed.v,build/layout/eqcheck))
