@@ -39,17 +39,18 @@ endif
 # SIGN-OFF
 .PHONY: check early signoff ci
 check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check
 
-# The placed DEF once the layout flow exists, else the synthesized netlist.
-EARLY_INPUT = $(if $(wildcard build/layout/placed.def),build/layout/placed.def,$(SYNTH_DIR)/rsu.v)
-early: synth
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+# Constraints, exceptions and taps on the placed DEF.
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j 4 --out build/signoff/early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
-ci: check synth equivalence early
+# CI: the function checks, synthesis and its proof, placement with its stops, the proof of the placed
+# netlist, the floorplan check and the early sign-off on the placed DEF.
+ci: check synth equivalence place equivalence-placed layout-check early
 
 .PHONY: clean
 clean:
