@@ -1,4 +1,4 @@
-include = "signoff/rsu.limits.toml"
+include = ["signoff/rsu.limits.toml", "signoff/rsu.power.toml"]
 design = "design.json"
 
 # Early runs take build/layout/placed.def on the command line (make early).
@@ -62,3 +62,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# VIEWS
+# The bump feed points are generated from the die and the grid; the committed copy must match.
+[[rebuilt]]
+committed = "signoff/rsu.power.toml"
+built = "build/layout/power_sources.toml"

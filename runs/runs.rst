@@ -1,0 +1,45 @@
+Runs
+====
+
+One line a run that decided something. Slack is at SS (setup) and at FF (hold) in func, in ps. Area is
+standard-cell area in um2 without the macros (17,460 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - `first synthesis <synthesis_first.rst>`_ (N = 64)
+     - c77eec1
+     - synthesis
+     - -151 (no repair)
+     - -29,591
+     - n/a
+     - n/a
+     - n/a
+     - 11,393
+   * - `size trials <synthesis_first.rst>`_ (N = 32, 64, 128)
+     - 7ebec6b
+     - synthesis
+     - +100 (N = 32, no wires)
+     - 0
+     - -17
+     - n/a
+     - n/a
+     - 11,097 (N = 32)
+   * - `first placement <placement_first.rst>`_ (N = 32)
+     - 560cf89
+     - detailed placement, ideal clocks
+     - +6.5
+     - 0
+     - -6.4
+     - not routed
+     - not routed
+     - 13,699
