@@ -183,6 +183,17 @@ module rsu_tb;
   int chal_limit = 1 << 30;
   bit scan_toggle = 0;
 
+  // EVALUATION POINT PACING
+  // The W build issues one product a cycle and starts round k when r_k arrives. In a paced chunk r_k is
+  // accepted 2^(k-1) + d cycles after r_(k-1), so the first reads of round k meet the store writes of
+  // round k-1 still in flight, d cycles after its last product. Rounds 4, 6 and 8 take d from pace_delay
+  // (1 to 6 over two chunks), and every other round waits PACE_IDLE so that the pipeline is empty first.
+  localparam int PACE_IDLE = 20;
+  bit paced [MAX_CHUNKS];
+  int pace_delay [MAX_CHUNKS][3];
+  int paced_on_time = 0;
+  int paced_late = 0;
+
   // PROGRESS
   // Global indices: column beat 512 c + b, challenge 24 c + i, result beat 19 c + i.
   int col_next = 0;
@@ -363,6 +374,10 @@ module rsu_tb;
     end
     started[c] = 1;
     t_chal[c][i] = cycle;
+    if (chal_paced(chal_next)) begin
+      if (cycle == t_chal[c][i - 1] + pace_wait(c, i)) paced_on_time++;
+      else paced_late++;
+    end
     chal_next++;
   endfunction
 
@@ -440,12 +455,28 @@ module rsu_tb;
     push(F_BUSY, (oldest < MAX_CHUNKS) ? int'(started[oldest]) : 0);
   endfunction
 
+  function automatic bit chal_paced(input int g);
+    return g < MAX_CHUNKS * CHALLENGES && paced[g / CHALLENGES] && g % CHALLENGES >= 1 && g % CHALLENGES <= 9;
+  endfunction
+
+  // cycles from the acceptance of r_(k-1) to that of r_k in a paced chunk
+  function automatic int pace_wait(input int c, input int k);
+    case (k)
+      4: return (1 << (k - 1)) + pace_delay[c][0];
+      6: return (1 << (k - 1)) + pace_delay[c][1];
+      8: return (1 << (k - 1)) + pace_delay[c][2];
+      default: return (1 << (k - 1)) + PACE_IDLE;
+    endcase
+  endfunction
+
   function automatic bit chal_released(input int g);
     int c;
     int i;
     c = g / CHALLENGES;
     i = g % CHALLENGES;
     if (g >= chunk_count * CHALLENGES || g >= chal_limit) return 0;
+    // offered in the cycle before the one it is due to be accepted in
+    if (chal_paced(g)) return cycle >= t_chal[c][i - 1] + pace_wait(c, i) - 1;
     if (chal_early) return 1;
     if (i == 0) return c == 0 || res_next >= c * RESULT_BEATS;
     if (i == 10) return res_next >= c * RESULT_BEATS + 8;
@@ -468,7 +499,9 @@ module rsu_tb;
     end
 
     offer = chal_valid && chal_ready !== 1'b1 && !restarted;
-    if (!offer) offer = traffic_on && chal_released(chal_next) && ($urandom_range(99) >= chal_gap_pct);
+    if (!offer) begin
+      offer = traffic_on && chal_released(chal_next) && (chal_paced(chal_next) || $urandom_range(99) >= chal_gap_pct);
+    end
     chal_valid <= offer;
     if (offer) chal_data <= chal_mem[chal_next / CHALLENGES][chal_next % CHALLENGES];
 
@@ -1030,7 +1063,12 @@ module rsu_tb;
     $display("FIGURE round_overhead_cycles %0d", worst);
   endtask
 
+  // chunk 0 with challenges offered early, chunks 1 and 2 with the evaluation point paced
   task automatic run_backpressure();
+    paced[1] = 1;
+    paced[2] = 1;
+    pace_delay[1] = '{3, 1, 2};
+    pace_delay[2] = '{6, 4, 5};
     power_up(40.0);
     col_gap_pct = 40;
     chal_gap_pct = 40;
@@ -1039,8 +1077,9 @@ module rsu_tb;
     poll_mode = 3;
     traffic_on = 1;
     wait_result(chunk_count * RESULT_BEATS);
-    note($sformatf("backpressure: chunk 1 absorbed %0d beats early, final beats at cycles %0d and %0d",
-                   early_beats[1], t_res[0][18], t_res[1][18]));
+    note($sformatf("backpressure: chunk 1 absorbed %0d beats early, final beats at cycles %0d, %0d and %0d",
+                   early_beats[1], t_res[0][18], t_res[1][18], t_res[2][18]));
+    note($sformatf("backpressure: %0d paced challenges accepted in their cycle, %0d later", paced_on_time, paced_late));
   endtask
 
   // reset in each phase of reg_clk with CHUNKS non-zero where the run allows, CONTROL writes against them
@@ -1443,6 +1482,7 @@ module rsu_tb;
     for (int c = 0; c < MAX_CHUNKS; c++) begin
       started[c] = 0;
       early_beats[c] = 0;
+      paced[c] = 0;
       t_col_first[c] = 0;
       t_col_last[c] = 0;
       t_col_after[c] = 0;
@@ -1453,8 +1493,8 @@ module rsu_tb;
     model_cross_check();
     case (test)
       "workload": chunk_count = 4;
-      "backpressure", "reg_reset", "reset_min", "framing", "overlap": chunk_count = 2;
-      "core_reset", "enable": chunk_count = 3;
+      "reg_reset", "reset_min", "framing", "overlap": chunk_count = 2;
+      "backpressure", "core_reset", "enable": chunk_count = 3;
       default: chunk_count = 1;
     endcase
     chunks_to_finish = (test == "enable") ? 2 : chunk_count;

@@ -30,7 +30,7 @@ is not signed off: no routed layout exists yet.
 | chunk_cycles - 2 x 262,144/N | at most 8,192 | 22,741 - 16,384 = 6,357 | bench, test=workload |
 | round overhead over 4P | at most 14 | 9 | bench, test=workload |
 | line and branch coverage | 90% | passed | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 control | passed, 4 control survivors | sign-off mutants check |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | sign-off mutants check |
 | clock slew, skew, insertion, routing, DRC, LVS, hold buffers | | not run yet | |
 
 ## Status
@@ -41,7 +41,8 @@ equivalence, floorplan to placement with scan stitched and the placed netlist pr
 RTL, early IR analysis.
 
 Open: clock tree, routing, GDS, the whole sign-off run, the B0 ECO and the hand-off views. The
-mutants check passes, but four control-logic mutants survived it and still need better tests.
+mutants check passes (30 of 30, 17 of 20 in control logic). Three control mutants survive that no
+port test can see, listed with their reasons in doc/verification.rst.
 The single hierarchy level means flat timing across a hierarchy does not apply.
 
 ## Use
