@@ -38,6 +38,66 @@ $(eval $(call layout_stage,gates,flow/gates.tcl,$(LAYOUT_DIR)/scan_stitch.odb $(
 $(eval $(call layout_stage,placed,flow/place.tcl,$(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v))
 $(eval $(call layout_stage,ir,flow/ir.tcl,$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/power_sources.tcl $(LAYOUT_CONSTRAINTS),$(LAYOUT_DIR)/ir.rpt))
 
+# CLOCK TREE TO FINAL
+# These stages run on 8 threads (flow/rsu/clock.tcl).
+LATE_COMMON := flow/lib/clock.tcl flow/lib/report.tcl flow/rsu/clock.tcl flow/rsu/route.tcl
+
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(LAYOUT_DIR)/placed.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.rpt))
+$(eval $(call layout_stage,shift_hold,flow/shift_hold.tcl,$(LAYOUT_DIR)/cts.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/shift_hold.odb $(LAYOUT_DIR)/shift_hold.rpt))
+$(eval $(call layout_stage,global_route,flow/global_route.tcl,$(LAYOUT_DIR)/shift_hold.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.rpt))
+$(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(LAYOUT_DIR)/global_route.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/detail_route.odb $(LAYOUT_DIR)/detail_route.rpt))
+$(eval $(call layout_stage,final,flow/final.tcl,$(LAYOUT_DIR)/detail_route.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.rpt))
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and merges the cells'
+# layouts. The fakeram macros have no layout in the platform, so they stay empty
+# cells, as the platform's own flow allows for fakeram.*.
+GDS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_CELLS := $(foreach flavour,R L SL,$(GDS_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEFS := $(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(GDS_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(GDS_PLATFORM)/lef/fakeram_256x128.lef $(GDS_PLATFORM)/lef/fakeram7_64x256.lef
+GDS_ALLOW_EMPTY := fakeram.*
+
+# The technology file names its LEFs relative to the DEF's folder.
+$(LAYOUT_DIR)/klayout.lyt: $(GDS_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(LAYOUT_DIR)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/klayout.lyt
+	cd $(LAYOUT_DIR) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -rd design_name=rsu -rd in_def=final.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=final.tmp.gds -rd tech_file=klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	mv -f $(LAYOUT_DIR)/final.tmp.gds $@
+
+# HAND-OFF VIEWS
+# One session a corner for the timing models, as a session with several corners
+# gives the fast model the slow corner's delays.
+VIEWS_DIR ?= build/views
+VIEW_CORNERS := SS TT FF
+export VIEWS_DIR
+
+$(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v &: $(LAYOUT_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_PART=abstract $(LAYOUT_TOOL) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
+
+$(VIEWS_DIR)/rsu_%.lib $(VIEWS_DIR)/rsu_%.spef &: $(LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_CONSTRAINTS)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_PART=timing VIEW_CORNER=$* $(LAYOUT_TOOL) -log $(VIEWS_DIR)/timing_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+VIEW_FILES := $(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rsu_$(corner).lib $(VIEWS_DIR)/rsu_$(corner).spef) \
+  $(patsubst constraints/%,$(VIEWS_DIR)/%,$(wildcard constraints/*.sdc)) $(VIEWS_DIR)/rsu.gds
+
+$(VIEWS_DIR)/rsu.gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
 # The picture is drawn by openroad, since the placer draws none.
 $(LAYOUT_DIR)/picture.sum: layout-always $(LAYOUT_DIR)/placed.def
 	@sha256sum $(LAYOUT_DIR)/placed.def flow/picture.tcl flow/rsu/setup.tcl > $@.new
@@ -47,7 +107,19 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/picture.sum
 	PICTURE_DEF=$(LAYOUT_DIR)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -log $(LAYOUT_DIR)/picture.log flow/picture.tcl
 
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -log $(LAYOUT_DIR)/final_picture.log flow/picture.tcl
+
 .PHONY: layout-always floorplan pdn global-place place layout-ir layout-picture layout-check layout layout-clean
+.PHONY: cts global-route route final gds views layout-final-picture
+cts: $(LAYOUT_DIR)/cts.odb
+global-route: $(LAYOUT_DIR)/global_route.odb
+route: $(LAYOUT_DIR)/detail_route.odb
+final: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+views: $(VIEW_FILES)
+layout-final-picture: $(LAYOUT_DIR)/final.png
 layout-always:
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
