@@ -36,6 +36,9 @@ $(LAYOUT_TARGETS):
 	@echo "$@: the layout flow is not in this checkout yet"; exit 1
 endif
 
+# OWN CHECKS
+include tools/checks.mk
+
 # SIGN-OFF
 .PHONY: check early signoff ci
 check:
@@ -45,8 +48,11 @@ check:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j 4 --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Every result from the committed files: netlist and its proof, layout to GDS, the views, then the
+# sign-off command and the project's own checks. The checks run even when the command fails, and
+# the target fails if either did.
+signoff: synth equivalence gds views
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 || status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # CI: the function checks, synthesis and its proof, placement with its stops, the proof of the placed
 # netlist, the floorplan check and the early sign-off on the placed DEF.

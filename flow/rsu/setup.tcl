@@ -92,12 +92,12 @@ set bump_pitch 50.0
 set bump_origin {12.5 12.5}          ;# first VDD pad centre
 set bump_size 16.0
 set bump_points_per_strap 4
-set bump_point_size 1.6              ;# one strap width
+set bump_point_size 1.5              ;# one strap width
 set strap_m5 {0.12 2.7 0.300}        ;# width pitch offset
 set strap_m6 {0.288 5.4 0.513}
 set strap_m7 {0.544 5.4 2.0}
 set strap_m8 {1.6 5.4 1.0}
-set strap_m9 {1.6 5.0 0.7}
+set strap_m9 {1.5 5.0 0.7}           ;# 1.0 um apart, as M9 needs between wide straps
 set macro_strap_m5 {0.12 2.7 0.6}    ;# denser over the SRAMs
 set macro_strap_m6 {0.288 2.7 0.6}
 set macro_strap_m7 {0.544 5.4 1.0}
@@ -118,4 +118,5 @@ set sync_first_stage_patterns {*sync.stage1*}  ;# rsu_sync first stage, also in 
 
 # PLACEMENT
 set place_density 0.62
+set store_gap_density 30            ;# percent, in channels that cross the store columns
 set place_seed 1
