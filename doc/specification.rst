@@ -457,7 +457,7 @@ must stay at least 188 um high (10 um of channel and 5 um from each edge). That 
 44,180 um2, or about 7,300 um2 of cells after the swap. A smaller netlist needs a decision on the outline before
 the floorplan is frozen.
 
-Measured figures, to be filled from the first synthesis:
+Measured figures, from the first synthesis and placement at N = 32 (runs/runs.rst):
 
 .. list-table::
    :header-rows: 1
@@ -468,19 +468,36 @@ Measured figures, to be filled from the first synthesis:
      - Measured
    * - subfield multipliers N
      - 64
-     -
-   * - placed cells
+     - 32
+   * - synthesized cells
      - 61,600
-     -
+     - 71,967
+   * - placed cells (repair buffers in, taps aside)
+     - 61,600
+     - 92,660
    * - flops swapped (F)
      - 13,800
-     -
+     - 15,161
    * - synthesized cell area (um2)
      - 9,000
-     -
+     - 11,097
    * - core outline (um)
      - 248 x 198
+     - 257.364 x 205.740
+   * - die outline (um)
      -
+     - 262.764 x 210.060 (55,196 um2)
+
+Every N gives far more than 50,000 cells (71,967 at 32, 77,339 at 64, 89,344 at 128), so N = 32 is the
+nearest and the planned size is corrected to the measured count. About 14,700 of the cells are inverters, most
+of them behind QN-only flops. In practice the flow takes the whole row and site counts nearest 56% and sets the
+die margins (2.70 um in x, 2.16 um in y) so that the die is also 1.25:1.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6e3b9b2, with N = 32, 71,967 synthesized cells and the outline above (die
+262.764 x 210.060 um, 55,196 um2). A later RTL change needs a reason from a report, a review or a failing test.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -43,3 +43,21 @@ standard-cell area in um2 without the macros (17,460 um2).
      - not routed
      - not routed
      - 13,699
+   * - `first route <route_first.rst>`_
+     - d58ba4d
+     - routed, filled, GDS
+     - +77.7 (sign-off)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 26 edges at global route
+     - 0
+     - 14,541
+   * - `whole sign-off <signoff.rst>`_, SIGNOFF PASS
+     - d58ba4d layout
+     - sign-off, both modes, SS/TT/FF
+     - +77.7
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - 0 (router), DRC and LVS passed
+     - 14,616

@@ -1,0 +1,58 @@
+Whole sign-off runs
+===================
+
+Both runs judged the routed layout of commit d58ba4d (final.def and final.gds), in modes func and
+shift at SS, TT and FF, with 4 cores.
+
+First run
+---------
+
+The first whole run (`make signoff`, 37 minutes) passed 28 checks and failed two::
+
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 30 unread inputs not listed under [[allow]] what = "unread_input":
+            reg_wdata[10], reg_wdata[11], reg_wdata[12], reg_wdata[13], reg_wdata[14] and 25 more
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for rsu: run once with --record, and commit it
+    SIGNOFF FAIL rsu (not signed off): 28 passed; failed: structure, record
+
+- reg_wdata[31:2] drive nothing because CONTROL[1:0] are the only writable register bits. The
+  register port keeps the chip's 32-bit bus, so the bits are listed under [[allow]] with that reason.
+- runs/signoff.csv did not exist yet, so the figures are recorded by the second run.
+
+The project's own checks that ran after it passed: utilization 56.02%, SLVT 4.42%, hold buffers
+3.05%, all eight chains shifted with 0 wrong bits, and no unknown control output after reset on the
+netlist or the RTL. The clock-slew script failed in shift mode only because the second run had
+already emptied the parasitics folder it reads; it was run again after the second run.
+
+Main figures of the first run::
+
+    setup_slack_ns=0.077671 hold_slack_ns=0.006025 clock_skew_ns=0.0304 port_skew_ns=0.0176
+    clock_slew_ps=40.729 ir_drop_pct=0.649 power_mw=129.33 router_violations=0
+    utilisation_pct=61.1 cell_area_um2=14616 die_area_um2=55196 synth_cells=71967
+    bench_chunk_cycles=22741 bench_subfield_multipliers=32 bench_round_overhead_cycles=9
+
+Notes from the run: paths through the memories, power and IR drop are estimates, since the SRAM
+views are typical only and their power is the 6 mW each that the limits give; the DRC deck ran on 119
+of the die's 594 windows, and 193,829 markers lie in 14 rules that stock blocks also break; LVS traces
+metal and vias to the cell pins, with the SRAMs as black boxes; 17 of 47,948 RTL compare points in
+the expander's multiplier output rest on 20,000 random cycles rather than a proof.
+
+Second run
+----------
+
+With the allow entry (commit of the sign-off configuration after d58ba4d) and ``--record``, the
+whole run passed every check, 38 minutes::
+
+    PASS  structure    6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rsu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal the first run's (runs/signoff.csv). Not applicable: frozen (no ECO yet), antenna
+(the kit has no antenna rules), levels (one level), faults (no project-specific fault is listed) and
+record (this run wrote the file). The next whole run compares against it.
