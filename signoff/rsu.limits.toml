@@ -75,3 +75,9 @@ max = 8192
 [[goal]]
 figure = "bench_round_overhead_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 262.764 x 210.060 um die (1.25:1), 56% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 55190
+max = 55200
