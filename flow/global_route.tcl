@@ -26,6 +26,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Slack beyond the margin goes back into area and leakage, which leaves room for
+# the hold buffers of a later stepping.
+repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

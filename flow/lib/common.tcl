@@ -81,6 +81,27 @@ proc macros_of {master} {
   return $sorted
 }
 
+# The gap between the stacked macros of each store pair, in microns.
+proc store_gaps {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set gaps {}
+  foreach pattern [list $::data_store_pattern $::weight_store_pattern] {
+    set boxes {}
+    foreach inst [macros_of $::store_master] {
+      if {[string match $pattern [$inst getName]]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+    set west [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set east [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set low [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box yMax] < $middle ? [$box yMax] : [continue]}}]]
+    set high [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box yMin] > $middle ? [$box yMin] : [continue]}}]]
+    lappend gaps [lmap value [list $west $low $east $high] {um $value}]
+  }
+  return $gaps
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -23,6 +23,7 @@ set macro_clock_levels 2
 
 # REPAIR AFTER THE TREE
 set setup_margin 0
+set recovery_setup_margin 30         ;# ps at SS, kept through detailed routing
 set hold_margin 5                    ;# ps, at both corners
 set hold_buffer_percent 10
 set hold_buffer_prefix hold          ;# the repair's own names, hold<N>

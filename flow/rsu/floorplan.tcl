@@ -50,26 +50,42 @@ proc place_column {insts x gap orient} {
 }
 
 # MACRO COLUMNS, WEST TO EAST
-# MY turns a macro's pins to its east edge, so each pair faces its channel.
+# The transpose memories stand in one column with their pins to the packer channel.
+# Each store pair faces east on the data side and west on the weight side, so the
+# inner columns' pins open onto the array band and the outer columns' onto the
+# channel behind them. A read bus then crosses at most one macro.
 lassign [master_size [lindex $transpose 0]] transpose_width
 lassign [master_size [lindex $data 0]] store_width
-set fixed_width [expr {2 * $transpose_width + 4 * $store_width + $ingress_band + $packer_channel \
-                         + $transpose_to_data + $data_channel + $weight_channel}]
-set free_width [expr {$core_ux - $core_lx - $fixed_width}]
-set array_band [expr {$free_width * $array_share}]
+set fixed_width [expr {$transpose_width + 4 * $store_width + $ingress_band + $packer_channel \
+                         + $data_channel + $weight_channel + $east_band}]
+set array_band [expr {$core_ux - $core_lx - $fixed_width}]
 
 set x [expr {$core_lx + $ingress_band}]
-set x [place_column [lrange $transpose 0 1] $x $transpose_gap MY]
-set x [place_column [lrange $transpose 2 3] [expr {$x + $packer_channel}] $transpose_gap R0]
-set x [place_column [lrange $data 0 1] [expr {$x + $transpose_to_data}] $store_gap MY]
-set x [place_column [lrange $data 2 3] [expr {$x + $data_channel}] $store_gap R0]
-set x [place_column [lrange $weight 0 1] [expr {$x + $array_band}] $store_gap MY]
+set x [place_column $transpose $x $transpose_gap MY]
+set x [place_column [lrange $data 0 1] [expr {$x + $packer_channel}] $store_gap MY]
+set x [place_column [lrange $data 2 3] [expr {$x + $data_channel}] $store_gap MY]
+set x [place_column [lrange $weight 0 1] [expr {$x + $array_band}] $store_gap R0]
 set x [place_column [lrange $weight 2 3] [expr {$x + $weight_channel}] $store_gap R0]
-set east_band [expr {$core_ux - $x}]
-if {$array_band < $data_channel || $east_band < $data_channel} {
-  error [format "array band %.2f um or east band %.2f um is narrower than a store channel" $array_band $east_band]
+if {$array_band < $array_band_min} {
+  error [format "array band %.2f um is narrower than the %.2f um that its cells need" $array_band $array_band_min]
 }
-puts [format "array band %.2f um, east band %.2f um" $array_band $east_band]
+puts [format "array band %.2f um, east band %.2f um" $array_band [expr {$core_ux - $x}]]
+
+# SLITS IN THE TRANSPOSE COLUMN
+# The gaps between stacked transpose macros are too narrow for the ingress bus, and
+# nets routed through them crowd the packer channel at their ends. Routing below M5
+# is closed there, so the bus crosses the column on M6.
+# The closure stops short of the macros' edges, so that it keeps spacing to their pins.
+set tech [ord::get_db_tech]
+set inset [dbu $transpose_slit_inset]
+foreach lower [lrange $transpose 0 end-1] upper [lrange $transpose 1 end] {
+  set below [$lower getBBox]
+  set above [$upper getBBox]
+  foreach layer $transpose_slit_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$below xMin] [expr {[$below yMax] + $inset}] [expr {[$below xMax] - $inset}] [expr {[$above yMin] - $inset}]
+  }
+}
 
 foreach inst [concat $transpose $data $weight] {
   $inst setPlacementStatus FIRM
@@ -106,20 +122,20 @@ foreach inst [concat $transpose $data $weight] {
 }
 block_macro_channels
 
-# PORT REGISTERS
-# Each boundary register keeps the whole of its port budget for the wire from its pin.
-foreach {edge patterns} $port_registers {
-  set region [odb::dbRegion_create $block port_registers_$edge]
+# PLACEMENT REGIONS
+# Registers matched by name are held inside a box, and their logic follows them.
+# A register joins only the first region that matches it.
+proc region_of {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  if {$edge eq "west"} {
-    set strip [list $core_lx $core_ly [expr {$core_lx + $port_register_depth}] $core_uy]
-  } else {
-    set strip [list [expr {$core_ux - $port_register_depth}] $core_ly $core_ux $core_uy]
-  }
-  odb::dbBox_create $region {*}[lmap value $strip {dbu $value}]
-  set group [odb::dbGroup_create $region port_registers_$edge]
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -129,9 +145,19 @@ foreach {edge patterns} $port_registers {
     }
   }
   if {$members == 0} {
-    error "no register matches $patterns"
+    error "no cell matches $patterns"
   }
-  puts "$edge port registers: $members"
+  puts [format "%s: %d cells in %.2f %.2f %.2f %.2f" $name $members {*}$box]
+}
+
+# Each boundary register keeps the whole of its port budget for the wire from its pin.
+foreach {edge patterns} $port_registers {
+  if {$edge eq "west"} {
+    set strip [list $core_lx $core_ly [expr {$core_lx + $port_register_depth}] $core_uy]
+  } else {
+    set strip [list [expr {$core_ux - $port_register_depth}] $core_ly $core_ux $core_uy]
+  }
+  region_of port_registers_$edge $strip $patterns
 }
 
 # PINS
@@ -154,4 +180,4 @@ set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
 set_io_pin_constraint -pin_names [port_names [lsearch -all -inline -not $pins_north $clock_pin]] \
   -region top:*
 place_pins -hor_layers $pin_layers_west_east -ver_layers $pin_layers_north \
-  -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+  -corner_avoidance 4 -min_distance $pin_spacing

@@ -39,14 +39,17 @@ set data_store_pattern {*data_store*}
 set weight_store_pattern {*weight_store*}
 
 # CHANNELS, WEST TO EAST
-set ingress_band 16.2                ;# pins to the west transpose pair
-set packer_channel 21.6              ;# between the transpose pairs
-set transpose_to_data 8.64           ;# back edges of transpose and data macros
-set data_channel 12.96               ;# between the data columns
-set weight_channel 12.96             ;# between the weight columns
-set array_share 0.45                 ;# of the width left for the array and the east band
-set transpose_gap 8.64               ;# between stacked transpose macros
-set store_gap 19.44                  ;# between stacked store macros
+# Widths are derived in the specification (floorplan). The array band takes what is left.
+set ingress_band 12.96               ;# pins to the transpose column, port registers
+set packer_channel 34.56             ;# transpose pins to the first data column
+set data_channel 8.64                ;# behind the inner data column
+set weight_channel 10.80             ;# behind the inner weight column
+set east_band 19.44                  ;# last weight column to the pins, port registers
+set array_band_min 69.0              ;# array, sumcheck and expander at the band density
+set transpose_gap 2.16               ;# two row halos, so no row is left between them
+set transpose_slit_layers {M1 M2 M3 M4}
+set transpose_slit_inset 0.288       ;# um, six M4 pitches
+set store_gap 23.76                  ;# between stacked store macros, derived in the specification
 
 # PORT REGISTERS
 # Registers of the port skid buffers stay in a strip along their edge.
@@ -72,6 +75,7 @@ set pins_east {chal_* res_*}
 set pins_north {reg_* scan_* clk reg_clk rst_core_n rst_reg_n}
 set pin_layers_west_east {M4 M6}
 set pin_layers_north {M5 M7}
+set pin_spacing 0.5                  ;# um, spreads each bus along its edge
 set clock_pin clk
 set clock_pin_layer M5
 
@@ -98,8 +102,8 @@ set strap_m6 {0.288 5.4 0.513}
 set strap_m7 {0.544 5.4 2.0}
 set strap_m8 {1.6 5.4 1.0}
 set strap_m9 {1.5 5.0 0.7}           ;# 1.0 um apart, as M9 needs between wide straps
-set macro_strap_m5 {0.12 2.7 0.6}    ;# denser over the SRAMs
-set macro_strap_m6 {0.288 2.7 0.6}
+set macro_strap_m5 {0.12 2.7 0.6}    ;# joins every macro supply pin
+set macro_strap_m6 {0.288 21.6 0.6}  ;# M6 is the only horizontal signal layer over a macro
 set macro_strap_m7 {0.544 5.4 1.0}
 set macro_grid_halo 0.54
 set cut_pitch_m6_m7 0.078
@@ -118,5 +122,6 @@ set sync_first_stage_patterns {*sync.stage1*}  ;# rsu_sync first stage, also in 
 
 # PLACEMENT
 set place_density 0.62
-set store_gap_density 30            ;# percent, in channels that cross the store columns
+set store_gap_density 10            ;# percent, in channels that cross the store columns
+set store_gap_entry 6.48            ;# um, the cap's reach beyond the columns
 set place_seed 1
