@@ -380,19 +380,41 @@ def main():
                 failures.append("%s lies within %.2f um of macro %s" % (cell, ROW_CLEARANCE, name))
                 break
 
-    # Pins of each pair face the channel between its two columns.
+    # The transpose column faces the packer channel, and each store pair's inner column
+    # faces the array band between the pairs.
     columns = {}
     for name, component in macros.items():
         columns.setdefault(component["x"], []).append(component)
     ordered = [columns[x] for x in sorted(columns)]
-    expected = [("fakeram7_64x256", "FN"), ("fakeram7_64x256", "N"), ("fakeram_256x128", "FN"),
-                ("fakeram_256x128", "N"), ("fakeram_256x128", "FN"), ("fakeram_256x128", "N")]
+    expected = [("fakeram7_64x256", "FN"), ("fakeram_256x128", "FN"), ("fakeram_256x128", "FN"),
+                ("fakeram_256x128", "N"), ("fakeram_256x128", "N")]
     seen = [(col[0]["master"], "/".join(sorted({c["orient"] for c in col}))) for col in ordered]
     check(seen == expected, "macro columns west to east are %s, expected %s" % (seen, expected))
-    data_columns = [sorted(n for n, c in macros.items() if c["x"] == ordered[i][0]["x"]) for i in range(min(6, len(ordered)))]
-    if len(data_columns) == 6:
-        check(all("data" in n for n in data_columns[2] + data_columns[3]), "data memories are not the third and fourth columns")
-        check(all("weight" in n for n in data_columns[4] + data_columns[5]), "weight memories are not the fifth and sixth columns")
+    check([len(col) for col in ordered] == [4, 2, 2, 2, 2],
+          "macros per column west to east are %s, expected [4, 2, 2, 2, 2]" % [len(col) for col in ordered])
+    names = [sorted(n for n, c in macros.items() if c["x"] == col[0]["x"]) for col in ordered]
+    if len(names) == 5:
+        check(all("data" in n for n in names[1] + names[2]), "data memories are not the second and third columns")
+        check(all("weight" in n for n in names[3] + names[4]), "weight memories are not the fourth and fifth columns")
+
+    # UNITS ALONG THE DATA FLOW
+    # Half or more of each unit's registers stand where the floorplan puts the unit: the
+    # packer west of the data columns, the three units that read both stores in the band.
+    if len(ordered) == 5:
+        data_west = ordered[1][0]["x"]
+        band_west = placed_box(ordered[2][0], masters, units)[2]
+        band_east = ordered[3][0]["x"]
+        areas = {"u_packer.": (0, data_west), "u_array.": (band_west, band_east),
+                 "u_sumcheck.": (band_west, band_east), "u_expander.": (band_west, band_east)}
+        for prefix, (west, east) in areas.items():
+            xs = sorted(c["x"] for n, c in design["components"].items()
+                        if n.startswith(prefix) and c["x"] is not None and masters[c["master"]]["class"] != "BLOCK")
+            if check(xs, "no placed register of %s" % prefix.rstrip(".")):
+                median = xs[len(xs) // 2]
+                check(west <= median <= east, "%s registers centre at x %.1f um, outside %.1f to %.1f um" %
+                      (prefix.rstrip("."), median / units, west / units, east / units))
+                print("%s registers: median x %.1f um, area %.1f to %.1f um" %
+                      (prefix.rstrip("."), median / units, west / units, east / units))
 
     # PINS
     clock_x = None
