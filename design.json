@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=scan_func",
       "+test=enable",
-      "+test=overlap"
+      "+test=overlap",
+      "+test=first_access"
     ]
   },
   "spec": "doc/specification.rst",

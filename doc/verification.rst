@@ -8,6 +8,12 @@ inside the design, so it runs unchanged on the RTL and on netlists. Each run fir
 against the Python model's known answers in tests/cases (GF(2^8) and GF(2^128) products and one whole chunk),
 and a run passes when its last line is BENCH PASS.
 
+A third file, tb/rsu_tb_probes.sv, does look inside the RTL. It models metastability at every synchronizer and
+watches the clocks of the two multiplier gates (see the probe build below). Sign-off runs the testbench from
+design.json without it, because the sign-off rules keep the bench out of the design (its design check fails a
+bench that binds into the design), and the netlists that it simulates are flattened and keep none of these
+instances. The file list tb/rsu_tb.f includes it, so the four-state simulator always runs with the probes.
+
 Checks
 ------
 
@@ -28,14 +34,22 @@ These checks are on in every run.
   24 ns copy window, widened by the 8 cycles that framing_error may lag its beat. Reads from 30 ns after a core
   reset's fall show the reset values, and a read after a CONTROL write shows the written enable.
 - reg_ack must rise within 4 reg_clk cycles for a read and within 16 for a CONTROL write, and fall within 4.
+  A request raised while the register logic may still be in reset (up to 20 ns after rst_reg_n rises) counts
+  from the first edge after those 20 ns.
+- After a core reset the packer and the challenge buffer are empty and enable is 1. From 5 ns after
+  rst_core_n rises, an offered first column beat and r_0 must be taken at the first edge, until the first of
+  each has been taken. A CONTROL write in flight or a write of enable = 0 turns this check off until the next
+  reset.
 - After reset no control output is unknown, res_data is known while res_valid is 1, and scan_out stays 0.
 - A watchdog ends a run after 30,000 cycles plus 30,000 per chunk with BENCH FAIL.
 
 Runs
 ----
 
-All ten runs pass in Verilator and in the four-state simulator. Together they take about 6.6 s in Verilator
-(the build takes about 28 s on two threads), well inside the 40 s that the mutant and gate-level checks repeat.
+All eleven runs pass in Verilator and in the four-state simulator (with the probes in the latter). Together they
+take about 5.5 s in Verilator, well inside the 40 s that the mutant and gate-level checks repeat. The times
+below are those of the sign-off bench check. On the final netlist the gate-level check takes 14 s for
+first_access and up to 30 s for the longest runs (workload and core_reset).
 
 .. list-table::
    :header-rows: 1
@@ -50,47 +64,52 @@ All ten runs pass in Verilator and in the four-state simulator. Together they ta
      - columns every cycle, each challenge in the cycle after the beat that it depends on, slow STATUS and
        CHUNKS polling. Prints the three FIGURE lines, checks 4P + 14 for every rho and 512 beats back to back
        from an empty packer
-     - 1.1 s
+     - 0.7 s
    * - backpressure
      - 3
      - 40% gaps on columns and challenges, res_ready at 50%, challenges offered early in chunk 0 and the
        evaluation point paced in chunks 1 and 2 (below)
-     - 0.8 s
+     - 0.5 s
    * - core_reset
      - 3
      - core resets during a sumcheck with the next chunk absorbed and a beat waiting, in each reg_clk phase with
        CHUNKS non-zero, against CONTROL writes, with CHUNKS read back to back
-     - 1.1 s
+     - 0.7 s
    * - reg_reset
      - 2
      - register resets with the core stopped and an error pending, a read held through the reset, an access in
        the first cycle after it
-     - 0.6 s
+     - 0.4 s
    * - reset_min
      - 2
      - 32 ns resets alone and together at random points of stalled traffic, and in each reg_clk cycle of a
        CONTROL write
-     - 0.7 s
+     - 0.5 s
    * - framing
      - 2
      - col_last on a wrong beat and missing, clears back to back against new errors
-     - 0.6 s
+     - 0.4 s
    * - registers
      - 1
      - every byte address read and written, CONTROL values, busy and CHUNKS over one chunk
-     - 0.3 s
+     - 0.4 s
    * - scan_func
      - 1
      - scan_in toggled every cycle in func
-     - 0.3 s
+     - 0.2 s
    * - enable
      - 3
      - enable cleared before a chunk and in mid-chunk with the next chunk absorbed, then set again
-     - 0.6 s
+     - 0.8 s
    * - overlap
      - 2
      - the next chunk's columns during the sumcheck, with the 256-beat limit and both gaps enforced
-     - 0.5 s
+     - 0.4 s
+   * - first_access
+     - 2
+     - an access in the first cycle after each reset ends (below), then a core reset that moves CHUNKS from 2
+       to 0 with CHUNKS read back to back
+     - 0.6 s
 
 Evaluation point pacing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,27 +124,136 @@ reports how many paced challenges were accepted in their planned cycle (all 18 i
 With the check for the expander's first write removed from its bank test, the read of round 4 at d = 3 is lost
 and all 19 beats of chunk 1 are wrong. The run failed on that change and passes on the design.
 
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification lets a ready rise in the first cycle after its logic leaves reset, 2 to 5 ns after
+rst_core_n rises and 8 to 20 ns after rst_reg_n rises, and a beat or request taken in that cycle is handled
+normally. The first_access run puts an access at every port into that cycle and the cycles around it.
+
+- Core alone and both pins together, in mid-traffic: the first column beat of the restarted chunk, its r_0 and
+  res_ready = 1 are first seen on clk edge 0 (held through the reset) or on edge 2 to 7 after the rise. The
+  beat and r_0 must be taken by the first edge after 5 ns (the check above), and the chunk's results are
+  checked when it is run to its end after the last of these resets. res_valid must stay 0 until a result
+  exists.
+- In the first reg_clk cycle after rst_core_n rises, a CONTROL write (enable 1, enable 1 with clear_error, or
+  enable 0 in turn) or a STATUS read, with the other one next. A write must be acknowledged within 16 reg_clk
+  cycles of the rise, and CONTROL must then read back the written enable.
+- Register reset alone, in mid-traffic: a read, a CONTROL write and a read back, with the first request raised
+  on reg_clk edge 0 to 5 after the rise. The acknowledge bounds count from the release (above), and the reads
+  must return the current core values.
+
+Power-up is a joint reset with the column beat and r_0 held through it. The run reports on which edge each
+first beat was taken. When offered early, the beat and r_0 are taken on edge 5 or 6 after the rise (4.5 or 5.5 ns
+after a core reset, the later edge when the first synchronizer stage resolves late in the probe build).
+
+Probe build
+-----------
+
+tb/rsu_tb_probes.sv is compiled only through tb/rsu_tb.f, which the four-state simulator reads. Verilator builds
+the same list in about 30 s and runs it with::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+        --Mdir build/probes --top-module rsu_tb -f tb/rsu_tb.f
+    build/probes/Vrsu_tb +test=chunks_cross +sync_resolve=split
+
+Each run of design.json then takes the probes with no plusarg. A run prints one NOTE line with what the probes
+found, and a run without them says that none were bound.
+
+- Metastability model. A module bound to every rsu_sync instance (nine in the RTL). Where a bit of d changed
+  after the previous edge of the synchronizer's clock, the first stage takes the old or the new value at
+  random, by force and release after the edge, and the second stage sees the new value one edge later. A
+  simulation runs one phase of the two asynchronous clocks, so a change anywhere in the period stands for one
+  that met the capture window in another phase. The plusargs are +metastability=TEXT (on only where the
+  instance path holds TEXT, off for none), +sync_window_ns=W (only changes within W ns of the edge, 1.0 for the
+  crossing bound of the specification) and +sync_resolve=split (the changed bits resolve old and new in turn,
+  so a change of two or more bits is always seen mixed for one edge and a single bit late). With the model on,
+  a transfer may complete on the 4th edge after a fall, as the specification allows, and the testbench moves
+  its reset window by one edge.
+- Multiplier clock gates. The clock gates cover the two GF(2^128) multipliers when idle. The testbench keeps
+  two idle flags from the port events: the sumcheck engine is idle until all eight tensor beats of the oldest
+  chunk have been taken, and the weight expander before r_0 and after the round 1 beat, both from 4 cycles
+  after a final beat or a core reset. The watch takes u_sumcheck.multiplier.pipeline_gate and
+  u_expander.multiplier.pipeline_gate by hierarchy, and their gated clocks must have no rising edge while the
+  flag is set or while the gate's enable is low, both sampled in the low phase of clk.
+- The chunks_cross run, used only here, makes CHUNKS 2 (Gray 11) and resets the core six times, once after
+  every two chunks, with CHUNKS read back to back from reg_clk edge k = 0 to 5 after the fall. With
+  +sync_resolve=split the reset's two-bit change is seen mixed at one edge, and over the six resets every edge
+  after the fall is read. The agreement filter must keep the mixed value out of CHUNKS. +events=N sets the
+  number of resets (at most 8). It takes 2.2 s in Verilator.
+
+All eleven runs and chunks_cross pass in the probe build in Verilator with random resolution (seeds 1 to 5), with
++sync_resolve=split (seeds 1 to 5) and with +sync_window_ns=1.0 (seeds 6 and 7), and in the four-state simulator
+with random resolution and with +sync_resolve=split.
+
+Checks seen to fail
+-------------------
+
+We applied each change below to a copy of the RTL outside the repository and ran the testbench on it in
+Verilator. The design passes every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Change
+     - Build, run
+     - First message
+   * - sumcheck multiplier gate enable held on (sign-off mutant 105)
+     - probe, registers
+     - sumcheck multiplier clock rose while the sumcheck engine is idle
+   * - expander multiplier gate enable held on
+     - probe, registers
+     - expander multiplier clock rose while the weight expander is idle
+   * - clock gate wrapper passing clk through
+     - probe, registers
+     - sumcheck multiplier clock rose with its gate enable 0
+   * - CHUNKS agreement filter taken out (sign-off mutant 99)
+     - probe, chunks_cross with +sync_resolve=split
+     - CHUNKS read of 0c gave 00000001: not a count held in the copy window (at the 4th reset, k = 3)
+   * - column and challenge skids keep ready low for three cycles after reset
+     - sign-off, first_access
+     - column beat 0 offered 5.5 ns after rst_core_n rose and not taken
+   * - core acknowledges CONTROL writes only 80 cycles after a core reset
+     - sign-off, first_access
+     - CONTROL write in the first reg_clk cycle after a core reset acknowledged 99.3 ns after the rise, over 16
+       cycles
+   * - core drops a CONTROL write taken in its first 40 cycles after a core reset
+     - sign-off, first_access
+     - CONTROL reads 00000001 after a write of 00000000 in the first cycle after a reset
+   * - register port deaf to reg_req for 8 cycles after its reset
+     - sign-off, first_access
+     - reg_ack for an access to 08 rose 7 reg_clk cycles after reg_req was seen, over 4
+
+With random resolution instead of split, chunks_cross caught the missing filter in 2 of 8 seeds, because the two
+bits split in only half of the resets and only one read start of the six meets the mixed sample.
+
 Known limits of the testbench
 -----------------------------
 
-The sign-off mutant check leaves three control-logic mutants that no port test can catch. For each we applied
-the change to a copy of the RTL and compared the port traces of all ten runs cycle by cycle with those of the
-design. They were identical. The grant and the clock gate cannot change a port under any stimulus, and the
-filter can only make a read of CHUNKS newer, which the specification allows.
+The sign-off mutant check (bench, coverage and mutants run with the first_access run added) catches 30 of 30
+drawn mutants and 17 of 20 control mutants, the same as before, and leaves three control-logic mutants alive.
+It runs the testbench of design.json on a flattened netlist of each mutant, where the bench sees only the
+ports. For each of the three we applied the change to a copy of the RTL and compared the port traces (every
+output at every clk edge) of the eleven runs and chunks_cross, without the probes, with those of the design.
+They were identical, except that without the agreement filter one CHUNKS read in chunks_cross returns the new
+count 0 where the design still returns 2, which the copy window allows.
 
 - **Grant after a core reset** (rtl/rsu_sequencer.sv, reset branch, reset value of pack_start). With a reset
   value of 1 the packer's data store grant rises one cycle earlier after every core reset. The sequencer
-  raises pack_start in the first cycle after reset anyway, so the grant is the same from the second cycle on.
-  Nothing reads the grant before a transpose half is full or 256 beats are held, which takes at least 128
-  beats. The change has no effect at the ports, and the bench has nothing to observe.
+  raises pack_start in the first cycle after reset anyway, so the grant differs only in that one cycle. The
+  packer reads the grant only once a transpose half is full (128 beats) or 256 beats are held, and both are
+  cleared by the same reset. The first_access run offers a column beat, r_0, res_ready and register accesses
+  in each of the first cycles after every kind of reset, and its port trace is the same with the change. Every
+  run also passes in the probe build with the change. No test at the ports can see it.
 - **CHUNKS agreement filter** (rtl/rsu_gray_cross.sv, the gray_seen == gray_last test). With the test held
   true the register side takes every synchronized sample. In a zero-delay simulation all bits of the Gray count
-  change on one clk edge and are captured together, so a sample never mixes two counts. The only change is that
-  a new count reaches CHUNKS one reg_clk cycle sooner (11.8 ns after the core count changes instead of 15.8 ns).
-  Both are inside the 24 ns copy window, which bounds how old a read may be and not how new. The filter matters
-  only when the bits reach a reg_clk edge with skew inside the 1.0 ns crossing bound, or go metastable, and a
-  zero-delay simulation cannot produce either.
+  change on one clk edge and are captured together, so a sample never mixes two counts, and the change only
+  brings a new count to CHUNKS one reg_clk cycle sooner, which the 24 ns copy window allows. The probe build's
+  metastability model splits the bits and chunks_cross then catches it (above), but sign-off cannot run the
+  model, and its mutant netlist has no synchronizer instance to bind it to.
 - **Sumcheck multiplier clock gate** (rtl/rsu_gf128_mul.sv, gate enable in_valid | valid_1 | valid_2, in the
   sumcheck instance). With the enable held on, the pipeline registers load in every cycle while the engine is
   idle. The products are used only with out_valid, which comes from reset flops outside the gate, so results,
-  handshakes and cycle counts are unchanged. It costs only clock power, which the bench does not measure.
+  handshakes and cycle counts are unchanged. It costs only clock power. The probe build's gate watch catches it
+  in every run, but sign-off cannot run the watch.

@@ -27,3 +27,4 @@ rtl/macro_models/fakeram_256x128.sv
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tb/rsu_ref_pkg.sv
 tb/rsu_tb.sv
+tb/rsu_tb_probes.sv

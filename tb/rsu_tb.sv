@@ -4,7 +4,7 @@ module rsu_tb;
 
   import rsu_ref_pkg::*;
 
-  localparam int MAX_CHUNKS = 6;
+  localparam int MAX_CHUNKS = 16;
   localparam int ERROR_PRINTS = 40;
   localparam int HOST_TIMEOUT = 400;       // reg_clk edges for one handshake phase
   localparam real RESET_MIN_NS = 32.0;
@@ -13,8 +13,8 @@ module rsu_tb;
   localparam real CORE_ENTER_NS = 5.0;     // core logic in reset after the fall
   localparam real CORE_LEAVE_NS = 2.0;     // earliest core release after the rise
   localparam real CORE_SETTLE_NS = 5.0;    // latest core release after the rise
+  localparam real REG_SETTLE_NS = 20.0;    // latest register logic release after the rise
   localparam real RESET_VALUES_NS = 30.0;  // reads acknowledged this long after the fall show reset values
-  localparam int LAST_TRANSFER_EDGE = 3;   // last edge after a fall on which a transfer can complete
   localparam int RELEASE_EDGE = 4;         // handshake outputs may rise after this edge after the rise
   localparam int RESULT_GAP = 160;         // col_ready back after the held chunk's final beat is offered
   localparam int READOUT_GAP = 140;        // col_ready low while the first absorbed block is read out
@@ -93,6 +93,24 @@ module rsu_tb;
       #2.0;
     end
   end
+
+  // PROBES
+  // tb/rsu_tb_probes.sv, when it is compiled in, binds a metastability model to the synchronizers and
+  // watches the multiplier clock gates. It registers here, and it reads the idle flags below.
+  int sync_models = 0;                     // synchronizers with the model on
+  int chunks_sync_models = 0;              // of them, the CHUNKS crossing
+  longint late_bits = 0;                   // first-stage bits that took the old value
+  int multiplier_gates = 0;                // multiplier clock gates watched
+  longint gated_edges = 0;                 // their rising edges seen
+  longint idle_cycles = 0;                 // cycles with a multiplier idle
+  bit sumcheck_idle = 0;
+  bit expander_idle = 0;
+
+  // A transfer can complete on the 3rd edge after a fall, or on the 4th when a synchronizer's first stage
+  // may resolve late, as the specification allows.
+  function automatic int last_transfer_edge();
+    return (sync_models > 0) ? 4 : 3;
+  endfunction
 
   // ERRORS
   string test = "workload";
@@ -182,6 +200,8 @@ module rsu_tb;
   int col_limit = 1 << 30;                 // global beat index the column sender stops before
   int chal_limit = 1 << 30;
   bit scan_toggle = 0;
+  int offer_edge = 0;                      // after a core reset, new offers are first seen on this edge after the rise
+  int crossing_events = 6;                 // core resets with CHUNKS at 2 in test=chunks_cross
 
   // EVALUATION POINT PACING
   // The W build issues one product a cycle and starts round k when r_k arrives. In a paced chunk r_k is
@@ -265,7 +285,8 @@ module rsu_tb;
   // change half a cycle from the edges here, so stage 1 captures at the first edge, stage 3 resets the
   // logic at the 4th, and the handshake outputs, reset one stage earlier, read 0 at the 4th edge after
   // the fall and up to the 4th edge after the rise (3.5 ns and 14 ns, inside the 2 to 5 ns and 8 to 20 ns
-  // of the specification).
+  // of the specification). With the metastability model each capture may come one edge later, and the
+  // window starts one edge later too (last_transfer_edge).
   int core_low = 0;
   int core_high = 0;
   bit core_effective = 0;
@@ -287,6 +308,22 @@ module rsu_tb;
   // From the reg_ack of a write of enable = 0 until a write of enable = 1 is requested or a core reset.
   bit enable_off = 0;
 
+  // FIRST BEATS AFTER A CORE RESET
+  // After a core reset the packer and the challenge buffer are empty and enable is 1, so once the handshake
+  // outputs are out of reset (5 ns after the rise) the first column beat and r_0 are taken as soon as offered.
+  bit col_first_due = 1;
+  bit chal_first_due = 1;
+  int col_first_edge = 0;                  // edge after the rise that took them
+  int chal_first_edge = 0;
+
+  // MULTIPLIER ACTIVITY
+  // From the chunk sequence, the sumcheck multiplier works from the end of the batching pass to the final fold,
+  // so it is idle until all eight tensor beats of the oldest chunk have been taken. The expander's multiplier works
+  // from r_0 to the end of E, so it is idle before r_0 and after the round 1 beat. Both are idle a few cycles after
+  // the final beat and after a core reset.
+  localparam int MULTIPLIER_DRAIN = 4;
+  longint quiet_from = 0;
+
   // RESULT MONITOR STATE
   bit res_hold = 0;
   logic [255:0] res_hold_data;
@@ -297,7 +334,7 @@ module rsu_tb;
     if (!rst_core_n) begin
       core_low++;
       core_high = 0;
-      if (core_low > LAST_TRANSFER_EDGE) core_effective = 1;
+      if (core_low > last_transfer_edge()) core_effective = 1;
     end else begin
       core_low = 0;
       core_high++;
@@ -319,6 +356,9 @@ module rsu_tb;
     res_hold = 0;
     enable_off = 0;
     control_overlap = control_inflight;
+    col_first_due = 1;
+    chal_first_due = 1;
+    quiet_from = cycle + MULTIPLIER_DRAIN;
     chunks_count = 0;
     push(F_CHUNKS, 0);
     push(F_ERROR, 0);
@@ -374,6 +414,10 @@ module rsu_tb;
     end
     started[c] = 1;
     t_chal[c][i] = cycle;
+    if (chal_first_due) begin
+      chal_first_due = 0;
+      chal_first_edge = core_high;
+    end
     if (chal_paced(chal_next)) begin
       if (cycle == t_chal[c][i - 1] + pace_wait(c, i)) paced_on_time++;
       else paced_late++;
@@ -409,6 +453,7 @@ module rsu_tb;
     t_res[c][i] = cycle;
     res_next++;
     if (i == RESULT_BEATS - 1) begin
+      quiet_from = cycle + MULTIPLIER_DRAIN;
       chunks_count = (chunks_count + 1) & 16'hFFFF;
       push(F_CHUNKS, chunks_count);
     end
@@ -426,6 +471,10 @@ module rsu_tb;
     end
     if (b == COLUMN_BEATS - 1) t_col_last[c] = cycle;
     t_col[c][b] = cycle;
+    if (col_first_due) begin
+      col_first_due = 0;
+      col_first_edge = core_high;
+    end
     if (c > 0 && chal_next <= (c - 1) * CHALLENGES + 23) begin
       early_beats[c]++;
       if (early_beats[c] == 257) fail($sformatf("chunk %0d: 257th beat accepted before rho_10 of chunk %0d", c, c - 1));
@@ -447,6 +496,27 @@ module rsu_tb;
     if (chal_valid && chal_ready === 1'b1 && chal_next % CHALLENGES == 0 && !started[c] && enable_off) begin
       fail($sformatf("r_0 of chunk %0d accepted while enable is 0", c));
     end
+  endfunction
+
+  function automatic void first_beat_checks();
+    if (!(rst_core_n && core_live && $realtime > core_rise_at + CORE_SETTLE_NS)) return;
+    if (enable_off || control_inflight || control_overlap) return;
+    if (col_first_due && col_valid && col_ready !== 1'b1) begin
+      fail($sformatf("column beat %0d offered %0.1f ns after rst_core_n rose and not taken", col_next % COLUMN_BEATS, $realtime - core_rise_at));
+    end
+    if (chal_first_due && chal_valid && chal_ready !== 1'b1) begin
+      fail($sformatf("challenge %0d offered %0.1f ns after rst_core_n rose and not taken", chal_next % CHALLENGES, $realtime - core_rise_at));
+    end
+  endfunction
+
+  function automatic void update_idle();
+    int beat;
+    bit quiet;
+    beat = res_next % RESULT_BEATS;
+    quiet = core_live && cycle >= quiet_from;
+    sumcheck_idle = quiet && beat < 8;
+    expander_idle = quiet && (beat > 8 || chal_next == (res_next / RESULT_BEATS) * CHALLENGES);
+    if (sumcheck_idle || expander_idle) idle_cycles++;
   endfunction
 
   function automatic void update_busy();
@@ -487,9 +557,11 @@ module rsu_tb;
   // senders hold an offered beat until it is taken, except across a core reset
   function automatic void drive_core(input bit restarted);
     bit offer;
+    bit held_back;
+    held_back = offer_edge > 0 && (!rst_core_n || core_high + 1 < offer_edge);
     offer = col_valid && col_ready !== 1'b1 && !restarted;
     if (!offer) begin
-      offer = traffic_on && col_next < col_limit && col_next < chunk_count * COLUMN_BEATS
+      offer = traffic_on && !held_back && col_next < col_limit && col_next < chunk_count * COLUMN_BEATS
               && ($urandom_range(99) >= col_gap_pct);
     end
     col_valid <= offer;
@@ -500,12 +572,12 @@ module rsu_tb;
 
     offer = chal_valid && chal_ready !== 1'b1 && !restarted;
     if (!offer) begin
-      offer = traffic_on && chal_released(chal_next) && (chal_paced(chal_next) || $urandom_range(99) >= chal_gap_pct);
+      offer = traffic_on && !held_back && chal_released(chal_next) && (chal_paced(chal_next) || $urandom_range(99) >= chal_gap_pct);
     end
     chal_valid <= offer;
     if (offer) chal_data <= chal_mem[chal_next / CHALLENGES][chal_next % CHALLENGES];
 
-    res_ready <= traffic_on && ($urandom_range(99) < ready_pct);
+    res_ready <= traffic_on && !held_back && ($urandom_range(99) < ready_pct);
     if (scan_toggle) scan_in <= ~scan_in;
   endfunction
 
@@ -516,11 +588,12 @@ module rsu_tb;
     core_checks();
     restarted = 0;
     if (core_effective && !rst_core_n) begin
-      if (core_low == LAST_TRANSFER_EDGE + 1 && core_live) begin
+      if (core_low == last_transfer_edge() + 1 && core_live) begin
         restart();
         restarted = 1;
       end
-    end else if (traffic_on && !core_block) begin
+    end else if (traffic_on && !core_block && (core_live || core_effective)) begin
+      first_beat_checks();
       chal_first_check();
       handle_chal();
       handle_res();
@@ -536,6 +609,7 @@ module rsu_tb;
       end
     end
     update_busy();
+    update_idle();
     drive_core(restarted);
   end
 
@@ -544,7 +618,7 @@ module rsu_tb;
     if (!rst_reg_n) begin
       reg_low++;
       reg_high = 0;
-      if (reg_low > LAST_TRANSFER_EDGE) reg_effective = 1;
+      if (reg_low > last_transfer_edge()) reg_effective = 1;
     end else begin
       reg_low = 0;
       reg_high++;
@@ -674,6 +748,7 @@ module rsu_tb;
 
   initial begin : host
     int edges;
+    int bound_edges;
     bit control;
     bit write;
     bit done;
@@ -722,9 +797,12 @@ module rsu_tb;
         if (wdata[1]) push(F_ERROR, -1);
       end
       edges = 0;
+      bound_edges = 0;
       forever begin
         @(posedge reg_clk);
         edges++;
+        // the bounds count from the first edge that can see the request, after the register logic's release
+        if ($realtime > reg_rise_at + REG_SETTLE_NS) bound_edges++;
         if (core_disturbed) core_reset_seen = 1;
         if (!rst_reg_n) begin
           reg_reset_seen = 1;
@@ -756,6 +834,11 @@ module rsu_tb;
         end else begin
           push(F_ENABLE, int'(wdata[0]));
           enable_off = !wdata[0];
+          // the block may now hold a first beat back
+          if (enable_off) begin
+            col_first_due = 0;
+            chal_first_due = 0;
+          end
           if (wdata[1]) push(F_ERROR, (last_misframe_at > req_at - CORE_LAG_NS) ? -1 : 0);
         end
       end
@@ -764,14 +847,14 @@ module rsu_tb;
       // acknowledge bounds, from the first edge that sees the request (rise one cycle before it is seen)
       if (done && !reg_reset_seen) begin
         if (!control) begin
-          if (edges > host_worst_read) host_worst_read = edges;
-          if (edges > 6) fail($sformatf("reg_ack for an access to %h rose %0d reg_clk cycles after reg_req, over 4", addr, edges - 2));
+          if (bound_edges > host_worst_read) host_worst_read = bound_edges;
+          if (bound_edges > 6) fail($sformatf("reg_ack for an access to %h rose %0d reg_clk cycles after reg_req was seen, over 4", addr, bound_edges - 2));
         end else if (in_core_reset) begin
           if (ack_at < core_rise_at + CORE_LEAVE_NS || core_rise_at < core_fall_at) fail("CONTROL write acknowledged before the core left reset");
           else if (ack_at > core_rise_at + 18 * 4.0) fail("CONTROL write in a core reset acknowledged over 16 cycles after rst_core_n rose");
         end else if (!core_reset_seen) begin
-          if (edges > host_worst_control) host_worst_control = edges;
-          if (edges > 18) fail($sformatf("reg_ack for a CONTROL write rose %0d reg_clk cycles after reg_req, over 16", edges - 2));
+          if (bound_edges > host_worst_control) host_worst_control = bound_edges;
+          if (bound_edges > 18) fail($sformatf("reg_ack for a CONTROL write rose %0d reg_clk cycles after reg_req was seen, over 16", bound_edges - 2));
         end
       end
       if (done && !write && slot_check) check_read(addr, rdata, req_at, ack_at);
@@ -1466,6 +1549,124 @@ module rsu_tb;
                    restarts, host_accesses, host_aborts));
   endtask
 
+  // FIRST ACCESS AFTER A RESET
+  // Mid-traffic resets of the core alone and of both pins, with the column beat, r_0 and res_ready first seen on
+  // edge 0 (held through the reset) or 2 to 7 after the rise and a CONTROL write in the first reg_clk cycle after
+  // it. Then register resets with a read and a CONTROL write from reg_clk edge 0 to 5 after the rise, and the two
+  // chunks to their end from the last reset.
+  task automatic run_first_access();
+    logic [31:0] value;
+    logic [31:0] written;
+    int case_count;
+    case_count = 0;
+    traffic_on = 1;
+    power_up(RESET_MIN_NS);
+    note($sformatf("first access: after power-up the first column beat was taken on edge %0d and r_0 on edge %0d after the rise",
+                   col_first_edge, chal_first_edge));
+
+    for (int joint = 0; joint < 2; joint++) begin
+      for (int seen = 0; seen <= 7; seen++) begin
+        if (seen == 1) continue;
+        wait_cycles(20 + $urandom_range(200));
+        offer_edge = seen;
+        written = (case_count % 3 == 2) ? 32'h0 : ((case_count % 3 == 1) ? 32'h3 : 32'h1);
+        fork
+          if (joint) joint_reset_pulse(RESET_MIN_NS);
+          else core_reset_pulse(RESET_MIN_NS);
+          begin
+            wait (!rst_core_n);
+            wait (rst_core_n);
+            @(posedge reg_clk);
+            if (case_count % 2 == 1) read_reg(ADDR_STATUS, value);
+            write_control(written);
+            if (case_count % 2 == 0 && host_ack_at > core_rise_at + 18 * 4.0) begin
+              fail($sformatf("CONTROL write in the first reg_clk cycle after a core reset acknowledged %0.1f ns after the rise, over 16 cycles",
+                             host_ack_at - core_rise_at));
+            end
+            if (case_count % 2 == 0) read_reg(ADDR_STATUS, value);
+          end
+        join
+        wait_core_out_of_reset();
+        while (col_first_due || chal_first_due) begin
+          if (enable_off) break;
+          @(posedge clk);
+        end
+        read_reg(ADDR_CONTROL, value);
+        if (value[0] !== written[0]) fail($sformatf("CONTROL reads %h after a write of %h in the first cycle after a reset", value, written));
+        if (!written[0]) write_control(32'h1);
+        note($sformatf("first access: %0s reset, offers seen from edge %0d: column beat taken on edge %0d, r_0 on edge %0d, CONTROL %h written",
+                       joint ? "joint" : "core", seen, col_first_edge, chal_first_edge, written));
+        case_count++;
+      end
+    end
+
+    // the register port alone, in mid-traffic
+    for (int seen = 0; seen <= 5; seen++) begin
+      wait_cycles(20 + $urandom_range(200));
+      written = (seen % 2 == 0) ? 32'h3 : 32'h1;
+      fork
+        reg_reset_pulse(RESET_MIN_NS);
+        begin
+          wait (!rst_reg_n);
+          wait (rst_reg_n);
+          repeat (seen) @(posedge reg_clk);
+          if (seen % 2 == 0) read_reg(6'(4 * (seen % 4)), value);
+          write_control(written);
+          if (seen % 2 == 1) read_reg(ADDR_STATUS, value);
+          read_reg(ADDR_CONTROL, value);
+          if (value[0] !== written[0]) fail($sformatf("CONTROL reads %h after a write of %h just after a register reset", value, written));
+        end
+      join
+      case_count++;
+    end
+
+    wait_result(chunk_count * RESULT_BEATS);
+    offer_edge = 0;
+
+    // both chunks ended, so CHUNKS moves from 2 to 0 in this last reset
+    chunks_reset_reads($urandom_range(5), $urandom_range(3));
+    read_reg_later(ADDR_CHUNKS, value);
+    if (value !== 32'd0) fail($sformatf("CHUNKS reads %0d after a core reset", value));
+    note($sformatf("first access: %0d resets, %0d restarts, %0d register accesses", case_count + 1, restarts, host_accesses));
+  endtask
+
+  // CHUNKS ACROSS A CORE RESET
+  // With CHUNKS at 2 (Gray 11) a core reset moves two bits at once. CHUNKS is read back to back from reg_clk
+  // edge k after the fall, and the fall is in clk phase p of reg_clk.
+  task automatic chunks_reset_reads(input int k, input int p);
+    logic [31:0] value;
+    poll_mode = 0;
+    wait_host_idle();
+    wait_cycles(100 + $urandom_range(20));
+    fork
+      core_reset_in_phase(p, RESET_MIN_NS);
+      begin
+        wait (!rst_core_n);
+        repeat (k) @(posedge reg_clk);
+        repeat (12) read_reg(ADDR_CHUNKS, value);
+      end
+    join
+    wait_core_out_of_reset();
+  endtask
+
+  // Resets with CHUNKS at 2, each after two more chunks, with k = 0 to 5 in turn so that over six resets every
+  // reg_clk edge after the fall is read, and the next clk phase every six resets. +events=N sets the number.
+  task automatic run_chunks_cross();
+    logic [31:0] value;
+    power_up(RESET_MIN_NS);
+    poll_mode = 3;
+    traffic_on = 1;
+    for (int event_index = 0; event_index < crossing_events; event_index++) begin
+      wait_result((2 * event_index + 2) * RESULT_BEATS);
+      chunks_reset_reads(event_index % 6, (event_index / 6) % 4);
+      poll_mode = 3;
+    end
+    poll_mode = 0;
+    read_reg_later(ADDR_CHUNKS, value);
+    if (value !== 32'd0) fail($sformatf("CHUNKS reads %0d after the last core reset", value));
+    note($sformatf("chunks_cross: %0d core resets with CHUNKS at 2", crossing_events));
+  endtask
+
   // WATCHDOG
   longint watchdog_cycles = 200000;
 
@@ -1490,11 +1691,17 @@ module rsu_tb;
     end
     for (int f = 0; f < FIELDS; f++) hist_n[f] = 0;
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("events=%d", crossing_events));
+    if (crossing_events < 1 || 2 * crossing_events > MAX_CHUNKS) begin
+      fail($sformatf("+events=%0d: 1 to %0d", crossing_events, MAX_CHUNKS / 2));
+      crossing_events = 1;
+    end
     model_cross_check();
     case (test)
       "workload": chunk_count = 4;
-      "reg_reset", "reset_min", "framing", "overlap": chunk_count = 2;
+      "reg_reset", "reset_min", "framing", "overlap", "first_access": chunk_count = 2;
       "backpressure", "core_reset", "enable": chunk_count = 3;
+      "chunks_cross": chunk_count = 2 * crossing_events;
       default: chunk_count = 1;
     endcase
     chunks_to_finish = (test == "enable") ? 2 : chunk_count;
@@ -1511,6 +1718,8 @@ module rsu_tb;
       "scan_func": run_scan_func();
       "enable": run_enable();
       "overlap": run_overlap();
+      "first_access": run_first_access();
+      "chunks_cross": run_chunks_cross();
       default: fail($sformatf("unknown test %s", test));
     endcase
     traffic_on = 0;
@@ -1521,6 +1730,12 @@ module rsu_tb;
     end
     note($sformatf("register reads checked: %0d against reset values, %0d after a CONTROL write, %0d STATUS in the copy window",
                    reads_reset_values, reads_after_write, reads_windowed));
+    if (sync_models > 0 || multiplier_gates > 0) begin
+      note($sformatf("probes: %0d synchronizers with the metastability model (%0d of CHUNKS), %0d bits resolved late; %0d multiplier gates watched, %0d gated edges, %0d idle cycles",
+                     sync_models, chunks_sync_models, late_bits, multiplier_gates, gated_edges, idle_cycles));
+    end else begin
+      note("probes: none bound, the run saw the ports only");
+    end
     note($sformatf("%s: %0d chunks checked in %0d cycles, %0d register accesses, %0d errors",
                    test, chunks_to_finish, cycle, host_accesses, errors));
     if (errors == 0) $display("BENCH PASS");
