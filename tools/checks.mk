@@ -4,6 +4,7 @@
 LAYOUT_DIR ?= build/layout
 SIGNOFF_OUT ?= build/signoff/rsu
 CHECKS_DIR ?= build/checks
+CHECK_SDC_DIR ?= constraints
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
@@ -30,9 +31,9 @@ HOLD_BUFFER_PREFIX := hold
 OPENROAD_RUN := openroad -no_init -threads 1 -exit
 CHECK_SIMULATE := poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 -f {files} --top {top}
 
-.PHONY: checks check-clock-slew check-vt check-utilization check-scan check-xprop check-xprop-rtl
+.PHONY: checks check-clock-slew check-vt check-utilization check-scan check-xprop check-xprop-rtl check-cells-moved check-probes
 
-CHECK_TARGETS := check-utilization check-vt check-clock-slew check-scan check-xprop check-xprop-rtl
+CHECK_TARGETS ?= check-utilization check-vt check-clock-slew check-scan check-xprop check-xprop-rtl check-probes
 
 # Every check runs, so that each prints its figures, and the target fails if one failed.
 checks:
@@ -53,7 +54,7 @@ check-clock-slew:
 	    log=$(CHECKS_DIR)/clock_slew/$$mode.$$corner.log; \
 	    CHECK_LAYOUT=$(SIGNOFF_OUT)/layout/final.odb \
 	    CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
-	    CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner \
+	    CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc CHECK_CORNER=$$corner \
 	    CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBERTY)" CHECK_WORK=$(CHECKS_DIR)/clock_slew/liberty \
 	    CHECK_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
 	      $(OPENROAD_RUN) checks/clock_slew.tcl > $$log 2>&1 || status=1; \
@@ -92,3 +93,27 @@ check-xprop: $(CHECKS_DIR)/final.v
 check-xprop-rtl:
 	CHECK_SIMULATE='$(CHECK_SIMULATE)' python3 checks/xprop.py $(RTL_FILES) --label rtl \
 	  $(addprefix --model ,$(CHECK_MACRO_MODELS)) --work $(CHECKS_DIR)/xprop
+
+# CELLS MOVED
+# Standard cells of the start DEF that stand elsewhere or are gone in the final DEF, held to
+# a share of the start's standard cells, and every macro where it stood. Only an ECO's checks
+# name a start.
+CELLS_MOVED_MAX_PCT := 3
+check-cells-moved:
+	python3 checks/cells_moved.py $(CELLS_MOVED_START) $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --max-pct $(CELLS_MOVED_MAX_PCT)
+
+# PROBE BUILD
+# The testbench with the metastability model at every synchronizer and the watch on the
+# multiplier clock gates, which sign-off's bench may not hold since they look inside the RTL.
+PROBE_RUNS := +test=registers +test=core_reset +test=first_access "+test=chunks_cross +sync_resolve=split"
+check-probes:
+	@mkdir -p $(CHECKS_DIR)/probes
+	@status=0; \
+	for run in $(PROBE_RUNS); do \
+	  log=$(CHECKS_DIR)/probes/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	  poppy sim --threads 1 --build-threads 1 --seed 1 -f tb/rsu_tb.f --top rsu_tb $$run +period_ns=1.0 > $$log 2>&1 || status=1; \
+	  grep -q 'BENCH PASS' $$log || status=1; \
+	  echo "probes $$run: $$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	done; \
+	exit $$status

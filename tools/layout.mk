@@ -59,44 +59,58 @@ GDS_LEFS := $(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(GDS_PLATFORM)/lef/fakeram_256x128.lef $(GDS_PLATFORM)/lef/fakeram7_64x256.lef
 GDS_ALLOW_EMPTY := fakeram.*
 
+# $(call gds_rules,FOLDER) streams FOLDER/final.def into FOLDER/final.gds.
 # The technology file names its LEFs relative to the DEF's folder.
-$(LAYOUT_DIR)/klayout.lyt: $(GDS_PLATFORM)/KLayout/asap7.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(GDS_LEFS) --reference-dir $(LAYOUT_DIR)
+define gds_rules
+$(1)/klayout.lyt: $(GDS_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(1)
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/klayout.lyt
-	cd $(LAYOUT_DIR) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen \
+$(1)/final.gds: $(1)/final.def $(1)/klayout.lyt
+	cd $(1) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen \
 	  klayout -zz -rd design_name=rsu -rd in_def=final.def -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file= -rd out_file=final.tmp.gds -rd tech_file=klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
-	mv -f $(LAYOUT_DIR)/final.tmp.gds $@
+	mv -f $(1)/final.tmp.gds $$@
+endef
+
+$(eval $(call gds_rules,$(LAYOUT_DIR)))
 
 # HAND-OFF VIEWS
 # One session a corner for the timing models, as a session with several corners
 # gives the fast model the slow corner's delays.
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
-export VIEWS_DIR
 
-$(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v &: $(LAYOUT_DIR)/final.odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_PART=abstract $(LAYOUT_TOOL) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
+# $(call view_rules,LAYOUT,VIEWS,SDC,SDC_FILES)
+# Views of LAYOUT/final.odb in VIEWS, the timing models from the mode file SDC, with copies
+# of SDC_FILES under the same names below constraints/.
+define view_rules
+$(2)/rsu.lef $(2)/rsu.v &: $(1)/final.odb flow/views.tcl
+	@mkdir -p $(2)
+	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=abstract $$(LAYOUT_TOOL) -log $(2)/abstract.log flow/views.tcl
 
-$(VIEWS_DIR)/rsu_%.lib $(VIEWS_DIR)/rsu_%.spef &: $(LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_CONSTRAINTS)
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_PART=timing VIEW_CORNER=$* $(LAYOUT_TOOL) -log $(VIEWS_DIR)/timing_$*.log flow/views.tcl
+$(2)/rsu_%.lib $(2)/rsu_%.spef &: $(1)/final.odb flow/views.tcl $(4)
+	@mkdir -p $(2)
+	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) LAYOUT_SDC=$(3) VIEW_PART=timing VIEW_CORNER=$$* \
+	  $$(LAYOUT_TOOL) -log $(2)/timing_$$*.log flow/views.tcl
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(2)/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-VIEW_FILES := $(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rsu_$(corner).lib $(VIEWS_DIR)/rsu_$(corner).spef) \
-  $(patsubst constraints/%,$(VIEWS_DIR)/%,$(wildcard constraints/*.sdc)) $(VIEWS_DIR)/rsu.gds
+$(2)/rsu.gds: $(1)/final.gds
+	@mkdir -p $(2)
+	cp $$< $$@
+endef
 
-$(VIEWS_DIR)/rsu.gds: $(LAYOUT_DIR)/final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+view_files = $(2)/rsu.lef $(2)/rsu.v \
+  $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).lib $(2)/rsu_$(corner).spef) \
+  $(patsubst constraints/%,$(2)/%,$(4)) $(2)/rsu.gds
+
+A0_SDC_FILES := $(wildcard constraints/*.sdc)
+$(eval $(call view_rules,$(LAYOUT_DIR),$(VIEWS_DIR),$(LAYOUT_SDC),$(A0_SDC_FILES)))
+VIEW_FILES := $(call view_files,$(LAYOUT_DIR),$(VIEWS_DIR),$(LAYOUT_SDC),$(A0_SDC_FILES))
 
 # The picture is drawn by openroad, since the placer draws none.
 $(LAYOUT_DIR)/picture.sum: layout-always $(LAYOUT_DIR)/placed.def
@@ -137,3 +151,40 @@ layout: place layout-ir layout-picture layout-check
 
 layout-clean:
 	rm -f $(LAYOUT_DIR)/*.sum $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def
+
+# UNIT PICTURE AND CONGESTION MAP
+# KLayout's Python draws both. The router writes the usage and capacity of every gcell
+# from its own database into a table, since openroad cannot read that database.
+# The inputs are hashed but are no prerequisites, so a picture never reruns the layout
+# stages (make place or global-route first).
+UNIT_PICTURE_DEF ?= $(LAYOUT_DIR)/placed.def
+UNIT_PICTURE ?= $(LAYOUT_DIR)/placed_units.png
+CONGESTION_ODB ?= $(LAYOUT_DIR)/global_route.odb
+CONGESTION_MAP ?= $(LAYOUT_DIR)/congestion.png
+CONGESTION_REGION ?= 4
+CONGESTION_STEM = $(basename $(CONGESTION_MAP))_map
+
+$(basename $(UNIT_PICTURE)).sum: layout-always
+	@mkdir -p $(dir $@)
+	@sha256sum $(UNIT_PICTURE_DEF) flow/picture_units.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(UNIT_PICTURE): $(basename $(UNIT_PICTURE)).sum
+	python3 flow/picture_units.py $(UNIT_PICTURE_DEF) $@ $(GDS_LEFS)
+
+$(CONGESTION_STEM).sum: layout-always
+	@mkdir -p $(dir $@)
+	@sha256sum $(CONGESTION_ODB) flow/congestion_map.tcl flow/congestion_map.py flow/rsu/setup.tcl > $@.new
+	@echo "region $(CONGESTION_REGION)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CONGESTION_MAP) $(basename $(CONGESTION_MAP))_layers.png &: $(CONGESTION_STEM).sum
+	CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_TABLE=$(CONGESTION_STEM).txt \
+	  $(LAYOUT_TOOL) -log $(CONGESTION_STEM).log flow/congestion_map.tcl
+	python3 flow/congestion_map.py $(CONGESTION_STEM).txt $(CONGESTION_REGION) $(CONGESTION_MAP) \
+	  $(basename $(CONGESTION_MAP))_layers.png > $(CONGESTION_STEM).rpt
+	cat $(CONGESTION_STEM).rpt
+
+.PHONY: layout-unit-picture congestion-map
+layout-unit-picture: $(UNIT_PICTURE)
+congestion-map: $(CONGESTION_MAP)
