@@ -29,6 +29,9 @@ include tools/synth.mk
 # build/layout/final.def and build/layout/final.gds as its results.
 ifneq ($(wildcard tools/layout.mk),)
 include tools/layout.mk
+# tools/eco.mk gives the B0 ECO on the routed A0 database, with build/eco/final.def and
+# build/eco/final.gds as its results, and B0's views and own checks.
+include tools/eco.mk
 else
 LAYOUT_TARGETS := floorplan place cts route layout views
 .PHONY: $(LAYOUT_TARGETS)
@@ -40,7 +43,7 @@ endif
 include tools/checks.mk
 
 # SIGN-OFF
-.PHONY: check early signoff ci
+.PHONY: check early signoff signoff-b0 ci
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check
 
@@ -52,7 +55,13 @@ early: place
 # sign-off command and the project's own checks. The checks run even when the command fails, and
 # the target fails if either did.
 signoff: synth equivalence gds views
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 || status=$$?; $(MAKE) checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=$$?; $(MAKE) checks || status=1; \
+	  $(MAKE) signoff-b0 || status=1; exit $$status
+
+# B0: the ECO on the routed A0 database and its views, then the command on B0's own configuration
+# and the own checks on B0. A0's sign-off must have run first, since round 1 reads its parasitics.
+signoff-b0: eco views-b0
+	status=0; signoff run signoff/rsu_b0.toml -j 4 --record --out $(B0_SIGNOFF_OUT) || status=$$?; $(MAKE) checks-b0 || status=1; exit $$status
 
 # CI: the function checks, synthesis and its proof, placement with its stops, the proof of the placed
 # netlist, the floorplan check and the early sign-off on the placed DEF.

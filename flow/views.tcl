@@ -14,7 +14,8 @@ if {$::env(VIEW_PART) eq "abstract"} {
 
 # TIMING MODEL OF ONE CORNER
 # The model's constraints are copies of the mode's files without set_driving_cell,
-# whose cell would else be counted into every arc of the model.
+# whose cell would else be counted into every arc of the model. A stepping's files
+# in a folder below constraints/ keep their place, since they source the base files.
 set tag $::env(VIEW_CORNER)
 set corner_tag(view) $tag
 define_corners view
@@ -24,12 +25,13 @@ foreach lib [liberty_files view] {
 read_db [layout_dir]/final.odb
 
 set model_sdc $views/model_sdc
-file mkdir $model_sdc
-foreach path [glob constraints/*.sdc] {
+foreach path [glob constraints/*.sdc constraints/*/*.sdc] {
+  set copy $model_sdc/[string range $path [string length constraints/] end]
+  file mkdir [file dirname $copy]
   set in [open $path]
   set text [read $in]
   close $in
-  set out [open $model_sdc/[file tail $path] w]
+  set out [open $copy w]
   foreach line [split $text \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
       puts $out $line
@@ -38,7 +40,7 @@ foreach path [glob constraints/*.sdc] {
   close $out
 }
 set ::clock_tree_built 1
-read_constraints $model_sdc/func.sdc
+read_constraints $model_sdc/[string range $::env(LAYOUT_SDC) [string length constraints/] end]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/${design}_$tag.spef
