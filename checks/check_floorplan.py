@@ -21,6 +21,7 @@ HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
 READ_REGISTER = "SDFHx1_ASAP7_75t_R"
 BUFFER_ROOM_DENSITY = 0.5
 ROW_CLEARANCE = 0.5
+BAND_DENSITY = 0.62
 MACRO_BLOCKED_LAYERS = ["M1", "M2", "M3", "M4"]
 PIN_SIDES = [("col_*", "west"), ("chal_*", "east"), ("res_*", "east"), ("reg_*", "north"),
              ("scan_*", "north"), ("clk", "north"), ("reg_clk", "north"),
@@ -415,6 +416,14 @@ def main():
                       (prefix.rstrip("."), median / units, west / units, east / units))
                 print("%s registers: median x %.1f um, area %.1f to %.1f um" %
                       (prefix.rstrip("."), median / units, west / units, east / units))
+        band_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
+                        for c in design["components"].values()
+                        if masters[c["master"]]["class"].startswith("CORE") and c["x"] is not None
+                        and band_west <= c["x"] < band_east)
+        density = band_area / ((band_east - band_west) / units * (core[3] - core[1]) / units)
+        check(density <= BAND_DENSITY, "array band holds %.0f um2 of cells, density %.3f over %.2f" %
+              (band_area, density, BAND_DENSITY))
+        print("array band: %.0f um2 of cells, density %.3f" % (band_area, density))
 
     # PINS
     clock_x = None

@@ -131,3 +131,53 @@ Second review
      - The specification states that a core write overlapping a core reset may be lost or take effect after it,
        even if acknowledged, and that software rewrites CONTROL after such a reset.
      - test=core_reset
+
+Floorplan revision
+------------------
+
+The floorplan was revised after the first routed layout (runs/a0_closure.rst): the transposes stand in one
+column, the store pairs turn their inner columns to the array band, and the band holds the array, the
+sumcheck engine and the weight expander. The revision was reviewed in the same way, against the requirements
+and the revised plan only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The band's width was derived from the three units alone (64.7 um at 0.62, plus 4.64 um of pin
+       keep-outs, 69.3 um). The inner columns' registers, their repair buffers and the gap caps' reach also
+       land there, which puts the band at 74.4 um by the plan's own figures, above its 70.83 um.
+     - serious
+     - The width is derived from every cell placed in the band, measured in the placed DEF: 8,100 um2,
+       density 0.555 over 70.98 um, minimum 68.1 um. The floorplan check fails above a band density of 0.62.
+     - floorplan check (CI)
+   * - F2
+     - The minimum core height was still given for store columns with a 20 um gap (188 um). The transpose
+       column now sets it at 195.84 um.
+     - minor
+     - Corrected in the specification. The frozen outline (205.74 um) is above both.
+     - none needed
+   * - F3
+     - The power density figures were those of the planned outline (2.1 W/mm2) and of a column average
+       (3.8 W/mm2). Over the measured core it is 1.9 W/mm2, and 4.3 W/mm2 over a store macro's footprint.
+     - minor
+     - Corrected. The sign-off IR check takes each macro's own 6 mW.
+     - sign-off ir
+   * - F4
+     - The store gap's track count had the routing cut applied and the M6 count had not.
+     - minor
+     - Both counts are given after the cut and the straps (830 and 1,880 tracks against 920 nets).
+     - none needed
+   * - F5
+     - The ingress band is as narrow as the east band was when it overflowed, and with the slits closed its
+       258 nets leave the strip on M6 or through the 5 um strips at the column's ends.
+     - minor (risk)
+     - No change. Global routing shows no overflow in the ingress band (congestion map in
+       runs/a0_closure.rst).
+     - global route of each run

@@ -452,10 +452,9 @@ The rounding moves utilization by less than 0.1 point, and the floorplan check a
 With the planned estimate of about 10,000 um2 of cells after the swap (F near 13,800 adds about 1,000 um2), the
 core is near 248 x 198 um.
 
-The data and weight columns stack two 84 um macros with a channel of about 20 um between them, so the core
-must stay at least 188 um high (10 um of channel and 5 um from each edge). That holds down to a core area of
-44,180 um2, or about 7,300 um2 of cells after the swap. A smaller netlist needs a decision on the outline before
-the floorplan is frozen.
+The transpose column stacks four 46.8 um macros 2.16 um apart, so the core must stay at least 195.84 um high
+(193.68 um of column and a 1.08 um row halo at each end). That holds down to a core area of 47,940 um2, or
+about 9,390 um2 of cells after the swap. The outline is frozen at a 205.74 um core height, above that.
 
 Measured figures, from the first synthesis and placement at N = 32 (runs/runs.rst):
 
@@ -515,66 +514,91 @@ whose pins must face east is placed MY.
      - Orientation
      - Contents
    * - ingress
-     - 6
+     - 12.96
      -
-     - column ingress registers at the west pins
-   * - transpose, west pair
-     - 37.25
+     - column ingress registers in a 10.8 um strip at the west pins
+   * - transpose column
+     - 33.25
      - MY
-     - two fakeram7_64x256, stacked, pins facing east
+     - four fakeram7_64x256 stacked 2.16 um apart, pins facing east
    * - packer channel
-     - 12
+     - 34.56
      -
-     - corner-turn register and packer control
-   * - transpose, east pair
-     - 37.25
-     - R0
-     - two fakeram7_64x256, stacked, pins facing west
-   * - data, west column
-     - 20.72
+     - transpose read registers, corner-turn register, packer control
+   * - data, outer column
+     - 16.72
      - MY
-     - two fakeram_256x128, stacked, pins facing east
-   * - data-store channel
-     - 10
+     - banks 0 and 1, pins facing east into the data channel
+   * - data channel
+     - 8.64
      -
-     - data read registers and bank muxes
-   * - data, east column
-     - 20.72
-     - R0
-     - two fakeram_256x128, stacked, pins facing west
-   * - subfield array
-     - 24
-     -
-     - multipliers, accumulator, batching XOR trees, sequencer
-   * - weight, west column
-     - 20.72
+     - request and read registers of banks 0 and 1
+   * - data, inner column
+     - 16.72
      - MY
-     - two fakeram_256x128, stacked, pins facing east
-   * - weight-store channel
-     - 12
+     - banks 2 and 3, pins facing east into the array band
+   * - array band
+     - 70.83
      -
-     - weight read registers, bank muxes, expander store side
-   * - weight, east column
-     - 20.72
+     - subfield array, sumcheck engine, weight expander, the inner columns' registers
+   * - weight, inner column
+     - 16.72
      - R0
-     - two fakeram_256x128, stacked, pins facing west
+     - banks 0 and 1, pins facing west into the array band
+   * - weight channel
+     - 10.80
+     -
+     - request and read registers of banks 2 and 3
+   * - weight, outer column
+     - 16.72
+     - R0
+     - banks 2 and 3, pins facing west into the weight channel
    * - east
-     - 26.62
+     - 19.44
      -
-     - weight expander, sumcheck engine, challenge and result ports
+     - challenge and result port registers in a 10.8 um strip at the east pins
 
-Macro column widths include a 2 um keep-out halo on each side, and each macro has that halo on all four edges.
-The widths are for the planned 248 um core and scale with the measured one.
+Each store column stacks two macros with a 23.76 um gap between them, centred on the core height.
 
-- The transpose group (93.6 um of macros, 4 um apart) is centred on the height of the west edge. The free area
-  above and below it holds the packer logic at low density, and the register port sits there under the north
-  pins.
-- East of the transposes about 72 um of width is free of macros and halos, and it holds about 8,900 of the
-  10,000 um2 of cells. Local utilization there is near 60%, against 56% overall. We keep the channels between
-  facing columns narrow for this reason, and the expander spreads into the weight-store channel.
-- The halos and channels leave room for the read registers at the macro pin edges and for the hold buffers
-  that B0 will add there.
-- Macros block M1 to M4, and signals cross them on M5 to M7. The accumulator drains east toward the result port.
+The array, the sumcheck engine and the weight expander each read both stores, and together they hold two
+thirds of the standard-cell area. They therefore share the band between the store pairs, and each store pair
+turns its inner column's pins into that band. The outer columns' pins face the channel behind the inner
+column, so every read bus crosses at most one macro (on M6), and half of the banks cross none. The east
+edge keeps only the port registers. The challenge and result buses cross the weight pair to them.
+
+- Array band. Every cell that lands in the band counts: the three units, the inner columns' request and read
+  registers and their share of the repair buffers. The placed layout holds 8,100 um2 of cells there (the
+  array, sumcheck engine and expander alone take about 8,250 um2 of which some spills into the channels). At
+  the global placement density of 0.62 over the 205.74 um core height that needs 63.5 um, and the two inner
+  columns' pin keep-outs add 2 x 2.32 um, so the band must be at least 68.1 um (array_band_min in the flow's
+  settings, with 1 um to spare). The band takes what the other widths leave, 70.98 um between the columns,
+  and its placed density is 0.555. The floorplan check fails above 0.62. The weight byte broadcast and the
+  packed row (256 nets) run the band's height on the vertical layers, which offer about 3,400 tracks across
+  it (M3, M5 and M7 after the routing cuts), so they take under a tenth.
+- Packer channel. The packer takes 2,050 um2, or 16.1 um at 0.62, and the transpose pin keep-out 8.15 um. The
+  transposes share one write bus of 256 nets that runs the column's height along the pin edge, and each read
+  half sends 512 bits to the corner turn, so the vertical layers there are the busiest of the die. At 25.92
+  and 30.24 um they ran over 90% at global route (runs/a0_closure.rst), and the channel was widened to 34.56 um.
+- Store gaps. Nets that cross a store pair below M5 pass only through the gap between its stacked macros.
+  The gap's density is capped at 10% during global placement, and the cap reaches 6.48 um past the columns,
+  where the nets crowd into the gap. After the routing cuts, a 23.76 um gap gives about 830 tracks on M2 and
+  M4, and M6 over the two columns about 1,880 (2,625 less the cut and the straps at 21.6 um), against about
+  920 nets that cross the weight pair (the outer column's request and read nets and the east ports).
+- Transpose slits. The 2.16 um slits between stacked transposes are closed below M5 (with 0.288 um kept to the
+  macros' pins), because they cannot carry the ingress bus and nets routed through them crowded the packer
+  channel at their ends.
+- Data and weight channels (8.64 and 10.80 um) hold the outer banks' request and read registers (about 300 um2
+  a pair at 0.62, 2.4 um) beside a 2.32 um pin keep-out, and leave room for B0's hold buffers.
+- Ingress and east bands hold their 10.8 um port-register strips. The east band is 8.64 um wider than its
+  strip, since at 12.96 um the nets into the strip overflowed global routing at its edge.
+- The pin edge of every macro keeps global placement out of a strip that holds each output's read register and
+  five hold buffers an input at half density (8.15 um for a transpose, 2.32 um for a store), so that later
+  repair and the ECO find room beside the pins. The other edges keep 1.08 um.
+- Macros block M1 to M4, and signals cross them on M5 to M7. M6 is the only horizontal layer over a column.
+
+The floorplan check holds the placed design to this order and orientation, and holds the median of the
+packer's registers west of the data columns and of the array's, sumcheck engine's and expander's registers
+inside the array band.
 
 Pins
 ~~~~
@@ -606,8 +630,10 @@ Pins
      - none
      - 0
 
-Pins alternate between their two layers along the edge. At 389 pins on a 198 um edge the pitch on each layer is
-about 1 um, far above the M4 and M6 track pitch.
+Pins alternate between their two layers along the edge and stand at least 0.5 um apart, so that each bus
+spreads along its edge (389 pins take about 195 um of the 210 um east edge) and its nets cross the store
+columns over their whole height rather than at the centre. That is about 1 um on each layer, far above the M4
+and M6 track pitch.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -630,11 +656,11 @@ Signals route on M1 to M7. M8 and M9 carry only the supply mesh. The block is fe
    * - M5
      - vertical
      - straps over the core, and across each macro on its M4 supply pins
-     - 5.4 um, 2.7 um over the SRAM columns
+     - 2.7 um
    * - M6
      - horizontal
-     - straps over the core
-     - 5.4 um
+     - straps over the core, and over the macros only what joins their M5 straps to M7
+     - 5.4 um, 21.6 um over the macros
    * - M7
      - vertical
      - straps that join M6 to M8 (M6 and M8 are both horizontal and would meet only by chance)
@@ -652,8 +678,11 @@ Signals route on M1 to M7. M8 and M9 carry only the supply mesh. The block is fe
   single point per pad overstates the drop.
 - Static IR drop must stay within 3% per rail at the workload's power. The block is flat and is fed directly by
   the bumps, and the whole 3% is its own from the bump to the cell rail.
-- With each SRAM at 6 mW the macros draw 72 mW, and the logic adds about 30 mW. That is about 2.1 W/mm2 over the
-  core, but the SRAM columns draw about 3.8 W/mm2 locally, so the grid is densest over them. These are estimates.
+- With each SRAM at 6 mW the macros draw 72 mW, and the logic adds about 30 mW. That is about 1.9 W/mm2 over the
+  core, but a store macro draws 4.3 W/mm2 over its own footprint, so the macro grid joins every macro supply
+  pin with M5 straps at 2.7 um. These are estimates.
+- M6 is the only horizontal signal layer over a macro column, so the macro grid keeps on M6 only what joins
+  its M5 straps to M7 (one strap pair every 21.6 um). The sign-off IR check on the workload judges the grid.
 - An early static analysis with the SRAM currents runs before the floorplan is frozen and sets the final pitches.
 
 Timing budgets

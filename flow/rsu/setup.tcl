@@ -45,7 +45,7 @@ set packer_channel 34.56             ;# transpose pins to the first data column
 set data_channel 8.64                ;# behind the inner data column
 set weight_channel 10.80             ;# behind the inner weight column
 set east_band 19.44                  ;# last weight column to the pins, port registers
-set array_band_min 69.0              ;# array, sumcheck and expander at the band density
+set array_band_min 68.1              ;# every cell placed in the band, at the placement density
 set transpose_gap 2.16               ;# two row halos, so no row is left between them
 set transpose_slit_layers {M1 M2 M3 M4}
 set transpose_slit_inset 0.288       ;# um, six M4 pitches
