@@ -54,7 +54,8 @@ early: place
 # Every result from the committed files: netlist and its proof, layout to GDS, the views, then the
 # sign-off command and the project's own checks. The checks run even when the command fails, and
 # the target fails if either did.
-signoff: synth equivalence gds views
+# The bump feed points that sign-off compares with the committed copy come from the grid stage.
+signoff: synth equivalence gds views $(LAYOUT_DIR)/power_sources.toml
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=$$?; $(MAKE) checks || status=1; \
 	  $(MAKE) signoff-b0 || status=1; exit $$status
 
