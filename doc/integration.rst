@@ -1,8 +1,8 @@
 RSU integration notes
 =====================
 
-The RSU is a flat hard block in ASAP7, with about 50,000 cells and twelve SRAM macros, and the accelerator
-carries 16 copies. Each copy takes its columns from one HBM3E pseudo-channel on its west edge, and exchanges
+The RSU is a flat hard block in ASAP7, 262.764 x 210.060 um, with 95,146 standard cells after routing (71,967
+from synthesis) and twelve SRAM macros, and the accelerator carries 16 copies. Each copy takes its columns from one HBM3E pseudo-channel on its west edge, and exchanges
 challenges and results with the Fiat-Shamir transcript unit on its east edge. The register port and scan sit on
 the north edge. The port protocols and register map are in the RSU interface specification, and the budgets are
 derived in the RSU specification.
@@ -74,26 +74,108 @@ Pins
      - clk near the middle, reg_clk, rst_core_n, rst_reg_n, reg_*, scan_en, scan_in[7:0], scan_out[7:0]
      - 94
 
-The exact positions are in the LEF view. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs with a
-5 fF load. A longer wire outside the block must be buffered by the chip.
+Pins stand at least 0.5 um apart and alternate between their two layers. The exact positions are in the LEF
+view, and both revisions have the same pins. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs with
+a 5 fF load. A longer wire outside the block must be buffered by the chip.
+
+Timing at the boundary
+----------------------
+
+Every port is registered at its pin. The budgets that sign-off holds count from the mean arrival of the port's
+clock at the block's registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - col_*
+     - 550 ps
+     - 550 ps
+     - clk
+   * - chal_*, res_*
+     - 400 ps
+     - 450 ps
+     - clk
+   * - reg_*
+     - 1.6 ns
+     - 1.6 ns
+     - reg_clk
+   * - every port in shift mode, scan_in and scan_out included
+     - 1.6 ns
+     - 1.6 ns
+     - the tester's 100 MHz clock on both pins
+
+The Liberty views give the same boundary from the clock pins, with the tree's insertion inside. Figures of the
+A0 views for bit 0 of each bus, at the smallest load and slew of the tables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - clk to res_data (rising_edge)
+     - 389 ps
+     - 279 ps
+     - 218 ps
+   * - reg_clk to reg_rdata (rising_edge)
+     - 191 ps
+     - 132 ps
+     - 98 ps
+   * - col_data hold after clk (hold_rising)
+     - 152 ps
+     - 126 ps
+     - 111 ps
+   * - chal_data hold after clk (hold_rising)
+     - 141 ps
+     - 116 ps
+     - 103 ps
+
+The clock insertion delay from clk to the registers is 225 to 274 ps at SS (mean 260), 170 to 205 ps at TT
+and 140 to 169 ps at FF, and from reg_clk 62, 46 and 37 ps (own clock-slew script on sign-off's parasitics).
+The chip must balance its clock at the sending and receiving registers to these latencies. The hold figures
+above show that a sender whose data changes less than 111 ps after clk at the pin (FF) breaks hold inside the
+block.
 
 Power feed
 ----------
 
 - The block uses M1 to M7 for signals. M8 and M9 carry only its supply mesh, and the chip routes no signal over
   the block.
-- The block is fed from the chip's bumps over it, 16 um pads on a 50 um grid for each rail, with VDD and VSS
-  offset by half a pitch (25 um). The block's M9 straps lie under the pad columns, so the grid's offset against
-  the block origin must be fixed by the chip floorplan before the block's power grid is frozen.
-- Static IR drop within the block is at most 3% per rail, counted from the bump to the cell rail. Drop in the
-  package and bumps is the chip's share and is outside that figure.
-- The block draws about 100 mW at the workload's activity, of which 72 mW is the twelve SRAMs taken at 6 mW
-  each. These are estimates, because the SRAM views are typical-only.
+- The supply pins are the M9 straps, VDD and VSS, one under each column of pads. The block is fed from the
+  chip's bumps over it, 16 um pads on a 50 um grid for each rail, VDD and VSS offset by half a pitch (25 um),
+  with the first VDD pad centre at (12.5, 12.5) um from the block origin. Sign-off takes each pad as four
+  points 4 um apart along the strap under it (signoff/rsu.power.toml, generated from the grid). The chip
+  floorplan must keep that offset.
+- Static IR drop within the block is at most 3% per rail, counted from the bump to the cell rail. The
+  sign-off run on the workload gives 1.48% for A0, with each SRAM taken at 6 mW. Drop in the package and bumps
+  is the chip's share and is outside that figure.
+- The block draws 128.6 mW on the workload at 1.0 GHz (A0 sign-off), of which 106 mW are the twelve SRAMs as
+  their views and the 6 mW each state. These figures rest on the typical-only SRAM views and are estimates.
+
+Scan
+----
+
+Eight chains, stitched by location after placement. Chains 0 to 6 hold the clk flops (2,148 or 2,149 each) and
+chain 7 the 123 reg_clk flops. Each runs from scan_in[N] to scan_out[N]. The flops are SDFH cells with QN only,
+so a chain inverts at each flop. scan_out[N] is an AND2 of the chain's last flop and scan_en, so it reads 0 in
+func. In shift mode scan_en is 1, both clock pins carry the tester's clock, and every clock gate is open. No
+chain ends on a synchronizer's first stage. make checks shifts a pattern through every chain on the final
+netlist.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database of each revision:
+``make views`` builds the A0 views into build/views, and ``make views-b0`` the B0 views into build/views_b0,
+each from its revision's routed database. The timing models are written one corner a session, since a session
+with several corners gives the fast model the slow corner's delays, and from SDC copies without
+set_driving_cell.
 
 .. list-table::
    :header-rows: 1
@@ -101,18 +183,27 @@ The Makefile builds these views from the routed database of each revision:
 
    * - View
      - Contents
-   * - GDS
-     - full layout, with the macros merged
-   * - LEF
+   * - rsu.gds
+     - full layout, with the standard cells merged (the SRAMs stay empty cells, as the kit ships no layout)
+   * - rsu.lef
      - outline, pins and their layers, routing blockages on M1 to M9, supply pins on M9
-   * - Liberty
-     - port timing at SS (0.63 V, 100 C) and FF, for func and shift
-   * - netlist
-     - Verilog after scan insertion, with the 8 chains stitched
-   * - SPEF
-     - parasitics at each sign-off corner
-   * - SDC
-     - the block's func and shift constraints
+   * - rsu_SS.lib, rsu_TT.lib, rsu_FF.lib
+     - port timing at SS (0.63 V, 100 C), TT and FF, from the func constraints of the revision
+   * - rsu.v
+     - Verilog netlist after scan insertion, with the 8 chains stitched
+   * - rsu_SS.spef, rsu_TT.spef, rsu_FF.spef
+     - parasitics at each corner
+   * - func.sdc, shift.sdc and the files they source
+     - the block's constraints by mode (B0's in b0/)
 
 Timing in the views that passes through the SRAM macros rests on typical-only models derated by 10%, and is an
-estimate. B0 keeps the outline, macros, pins and clock tree of A0, and the A0 LEF also serves for B0.
+estimate. So are the power and IR figures above.
+
+B0
+--
+
+B0 keeps A0's outline, macros, pins, clock tree and logic. Its rules differ in two figures: hold uncertainty
+10 ps (A0: 5 ps) and data transition at most 110 ps (A0: 150 ps), in constraints/b0/func.sdc and shift.sdc. The
+ECO adds hold buffers and resizes drivers (runs/eco_b0.rst), so B0's netlist, SPEF and Liberty differ from
+A0's, and a chip that moves to B0 takes all of its views. The LEF and the supply pins are the same. The port
+budgets, the reset sequence and the scan chains do not change.

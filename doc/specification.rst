@@ -790,4 +790,8 @@ B0 is a second configuration on the routed A0 database with the same limits and 
      - 8% of area, 28% of cells
 
 The RTL and scripts of A0 stay as they are, so that make can rebuild the A0 database. The ECO is a script on
-that database. The room kept beside the macro pin edges is where most B0 hold buffers will go.
+a copy of that database (eco/b0.tcl), in rounds: transition repair to 110 ps and hold repair at 10 ps in both
+modes at SS and FF with setup kept at SS, new cells legalized with every other cell locked, the touched nets
+rerouted, then fill and GDS. B0's own constraints (constraints/b0/) differ from A0's in the two figures above
+only. The room kept beside the macro pin edges and in the channels is where the B0 hold buffers go. No RTL or
+test change is needed for B0.

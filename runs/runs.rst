@@ -61,3 +61,57 @@ standard-cell area in um2 without the macros (17,460 um2).
      - n/a
      - 0 (router), DRC and LVS passed
      - 14,616
+   * - `floorplan trials <a0_closure.rst>`_ (16 trials)
+     - d380ca5 and its drafts
+     - global route
+     - +18.7 to +87.3 (router's estimate, SS)
+     - 0
+     - +5.1 to +9.3 (estimate, FF)
+     - 1 to 102 edges
+     - not routed
+     - about 14,100
+   * - `trial buffers removed <a0_closure.rst>`_ (rejected)
+     - d380ca5 draft
+     - detailed placement, ideal clocks
+     - -42.1
+     - -294
+     - -6.2
+     - not routed
+     - not routed
+     - 13,338
+   * - `A0 closure <a0_closure.rst>`_, sign-off FAIL on record only
+     - d380ca5 layout
+     - sign-off, both modes, SS/TT/FF
+     - +37.1
+     - 0
+     - +9.7 (func FF), +0.5 (shift FF)
+     - 1 edge at global route
+     - 0 (router), DRC and LVS passed
+     - 14,121
+   * - `B0 ECO, development <eco_b0.rst>`_ (on the first A0)
+     - 2977a97 drafts
+     - ECO, sign-off of timing, frozen and routing
+     - +77.7
+     - 0
+     - +5.9 (FF, 10 ps uncertainty)
+     - n/a
+     - 0 (router)
+     - 14,616 + 500 of hold buffers
+   * - `A0 from a clean checkout <signoff.rst>`_, SIGNOFF PASS
+     - 24ea098
+     - sign-off, both modes, SS/TT/FF
+     - +37.1
+     - 0
+     - +9.7 (func FF), +0.5 (shift FF)
+     - 1 edge at global route
+     - 0 (router), DRC and LVS passed
+     - 14,121
+   * - `B0 from a clean checkout <eco_b0.rst>`_, SIGNOFF PASS
+     - 24ea098
+     - ECO (3 rounds), sign-off, both modes, SS/TT/FF
+     - +37.1
+     - 0
+     - +4.7 (FF, 10 ps uncertainty)
+     - n/a (incremental reroute of 1,796 nets)
+     - 0 (router), DRC and LVS passed
+     - 14,182

@@ -2,17 +2,34 @@ name,figure,value
 rsu,bench_chunk_cycles,22741
 rsu,bench_round_overhead_cycles,9
 rsu,bench_subfield_multipliers,32
-rsu,cell_area_um2,14616
+rsu,cell_area_um2,14121.3
 rsu,chunk_cycles_beyond_array,6357
 rsu,core_area_um2,52950.1
 rsu,die_area_um2,55196.2
 rsu,excepted_endpoints,112
 rsu,exceptions,9
-rsu,hold_slack_ns,0.006025
+rsu,hold_slack_ns,0.000511
 rsu,max_delays_ns,1
 rsu,period_ns,1
-rsu,power_mw,129.334
-rsu,setup_slack_ns,0.077671
+rsu,power_mw,128.63
+rsu,setup_slack_ns,0.037077
 rsu,synth_cells,71967
 rsu,timed_endpoints,65832
-rsu,wire_length_um,1.0598e+06
+rsu,wire_length_um,934284
+rsu_b0,bench_chunk_cycles,22741
+rsu_b0,bench_round_overhead_cycles,9
+rsu_b0,bench_subfield_multipliers,32
+rsu_b0,cell_area_um2,14181.6
+rsu_b0,chunk_cycles_beyond_array,6357
+rsu_b0,core_area_um2,52950.1
+rsu_b0,die_area_um2,55196.2
+rsu_b0,excepted_endpoints,112
+rsu_b0,exceptions,9
+rsu_b0,hold_slack_ns,0.004718
+rsu_b0,max_delays_ns,1
+rsu_b0,period_ns,1
+rsu_b0,power_mw,128.653
+rsu_b0,setup_slack_ns,0.037077
+rsu_b0,synth_cells,71967
+rsu_b0,timed_endpoints,65832
+rsu_b0,wire_length_um,935372

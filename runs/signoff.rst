@@ -56,3 +56,32 @@ whole run passed every check, 38 minutes::
 Its figures equal the first run's (runs/signoff.csv). Not applicable: frozen (no ECO yet), antenna
 (the kit has no antenna rules), levels (one level), faults (no project-specific fault is listed) and
 record (this run wrote the file). The next whole run compares against it.
+
+A0 closure, from a clean checkout
+---------------------------------
+
+``make signoff`` on a fresh clone of commit 24ea098 with an empty build folder rebuilt synthesis and its
+proof, the layout of the closed floorplan (runs/a0_closure.rst) to GDS and the views, then ran the command
+with ``--record`` and the own checks, then B0 (runs/eco_b0.rst). The layout equalled that of the closure run
+(the same final report, byte for byte). The A0 sign-off took 40 minutes::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rsu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Lock was not applicable in that clone, since it stood where the locked limits cannot be found beside it. The
+release runs below judged lock too. The own checks passed: utilization 56.02%, SLVT 1.64%, hold buffers 2.51%,
+clock slew at most 66.2 ps at any tree pin (SS), 55.6 ps (TT) and 53.3 ps (FF) in both modes, all eight
+chains shifted, the four-state reset run on the netlist and the RTL, and the probe build.
+
+Main figures::
+
+    setup_slack_ns=0.037077 hold_slack_ns=0.000511 (shift, FF) clock_skew_ns=0.0249 port_skew_ns=0.0096
+    clock_slew_ps=46.557 ir_drop_pct=1.48 power_mw=128.63 router_violations=0 drc_violations=0
+    cell_area_um2=14121 placed_cells=95146 wire_length_um=934284 die_area_um2=55196
+    bench_chunk_cycles=22741 bench_round_overhead_cycles=9 mutants 30/30, control 17/20
