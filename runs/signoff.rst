@@ -85,3 +85,14 @@ Main figures::
     clock_slew_ps=46.557 ir_drop_pct=1.48 power_mw=128.63 router_violations=0 drc_violations=0
     cell_area_um2=14121 placed_cells=95146 wire_length_um=934284 die_area_um2=55196
     bench_chunk_cycles=22741 bench_round_overhead_cycles=9 mutants 30/30, control 17/20
+
+Release runs
+------------
+
+After ``make signoff``, ``signoff run --release`` judged both configurations in the same clone of commit
+24ea098, moved to stand beside the locked limits so that lock was judged too, one run at a time.
+
+- signoff/rsu.toml, 40 minutes: ``SIGNOFF PASS rsu: 30 passed; not applicable: frozen, antenna, levels,
+  faults``. Lock passed, and record compared the 17 figures with runs/signoff.csv (19 of 19 items passed).
+- signoff/rsu_b0.toml, 42 minutes: ``SIGNOFF PASS rsu_b0: 31 passed; not applicable: antenna, levels,
+  faults``. Lock, frozen, goals and record passed.
