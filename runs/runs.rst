@@ -115,3 +115,12 @@ standard-cell area in um2 without the macros (17,460 um2).
      - n/a (incremental reroute of 1,796 nets)
      - 0 (router), DRC and LVS passed
      - 14,182
+   * - `release runs <signoff.rst>`_, rsu and rsu_b0, SIGNOFF PASS
+     - 24ea098
+     - sign-off --release, both configurations
+     - +37.1 (both)
+     - 0
+     - +9.7 / +0.5 (A0 func / shift FF), +4.7 (B0 FF)
+     - as above
+     - 0 (router), DRC and LVS passed
+     - 14,121 (A0), 14,182 (B0)
