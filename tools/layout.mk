@@ -10,10 +10,14 @@ LAYOUT_THREADS ?= 4
 LAYOUT_TOOL ?= laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 PICTURE_TOOL ?= openroad -no_splash -exit
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
+# A speed grade's settings (flow/GRADE) and constraints (constraints/GRADE) follow A0's.
+LAYOUT_GRADE ?=
 
-LAYOUT_COMMON := flow/lib/common.tcl flow/rsu/setup.tcl
-LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.sdc))
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_GRADE
+
+LAYOUT_COMMON := flow/lib/common.tcl flow/rsu/setup.tcl $(if $(LAYOUT_GRADE),$(wildcard flow/$(LAYOUT_GRADE)/*.tcl))
+LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.sdc) \
+  $(if $(LAYOUT_GRADE),$(wildcard constraints/$(LAYOUT_GRADE)/*.sdc)))
 
 # $(call layout_stage,STAGE,SCRIPT,INPUTS,OUTPUTS)
 # STAGE.sum holds the sums of the inputs and is rewritten only when one differs.
@@ -108,9 +112,10 @@ view_files = $(2)/rsu.lef $(2)/rsu.v \
   $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).lib $(2)/rsu_$(corner).spef) \
   $(patsubst constraints/%,$(2)/%,$(4)) $(2)/rsu.gds
 
-A0_SDC_FILES := $(wildcard constraints/*.sdc)
-$(eval $(call view_rules,$(LAYOUT_DIR),$(VIEWS_DIR),$(LAYOUT_SDC),$(A0_SDC_FILES)))
-VIEW_FILES := $(call view_files,$(LAYOUT_DIR),$(VIEWS_DIR),$(LAYOUT_SDC),$(A0_SDC_FILES))
+# A speed grade names its own constraint files.
+VIEW_SDC_FILES ?= $(wildcard constraints/*.sdc)
+$(eval $(call view_rules,$(LAYOUT_DIR),$(VIEWS_DIR),$(LAYOUT_SDC),$(VIEW_SDC_FILES)))
+VIEW_FILES := $(call view_files,$(LAYOUT_DIR),$(VIEWS_DIR),$(LAYOUT_SDC),$(VIEW_SDC_FILES))
 
 # The picture is drawn by openroad, since the placer draws none.
 $(LAYOUT_DIR)/picture.sum: layout-always $(LAYOUT_DIR)/placed.def

@@ -14,16 +14,17 @@ EQCHECK_GOLDEN_X ?= free
 export EQCHECK_GOLDEN_X
 EQCHECK_TOOL_VERSION = $(shell eqcheck --version 2>&1 | tail -1)
 
-# $(call synth_rules,FOLDER,SOURCES)
+# $(call synth_rules,FOLDER,SOURCES[,SDC,MORE_SDC,EFFORT])
 # Netlist, stages and reports in FOLDER, redone when the sources, constraints or script change.
 # Netlist and reference must come from the same sources, so a source edited meanwhile fails the rule.
+# A speed grade gives its own constraints (SDC, with the files it sources as MORE_SDC) and effort.
 define synth_rules
 $(1)/inputs.sha256: FORCE $(2)
-	$$(call content_stamp,$(2) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) $(SYNTH_LIBRARIES),$(SYNTH_TOOL_VERSION))
+	$$(call content_stamp,$(2) $(wildcard constraints/*.sdc) $(4) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) $(SYNTH_LIBRARIES),$(SYNTH_TOOL_VERSION)$(if $(5), effort $(5)))
 
 $(1)/rsu.v: $(1)/inputs.sha256
 	rm -rf $(1)/stages
-	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn $(SYNTH_SCRIPT) $(1) $(SYNTH_SDC) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(5) gatesyn $(SYNTH_SCRIPT) $(1) $(or $(3),$(SYNTH_SDC)) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E '^(Note|Warning): \[(FLOW-04[0-9]|PROOF-001|SDC-00[0-9])\]' $(1)/synth.log || true
 
 $(1)/rsu.ref.v: $(1)/inputs.sha256 $(1)/rsu.v
@@ -56,15 +57,16 @@ $(foreach size,$(SYNTH_SIZES),$(eval $(call synth_rules,$(SYNTH_DIR)/n$(size),$(
 synth-sizes: $(foreach size,$(SYNTH_SIZES),$(SYNTH_DIR)/n$(size)/rsu.v)
 
 # EQUIVALENCE
-# $(call eqcheck_rules,NAME,NETLIST,FOLDER): prove NETLIST equal to the RTL in FOLDER.
+# $(call eqcheck_rules,NAME,NETLIST,FOLDER[,SYNTHESIS]): prove NETLIST equal to the RTL in FOLDER, with
+# the reference and stages of the synthesis folder SYNTHESIS (default $(SYNTH_DIR)).
 # The job is redone when the netlist, the reference, the stages or the job's generator change.
 define eqcheck_rules
-$(3)/inputs.sha256: FORCE $(2) $(SYNTH_DIR)/rsu.ref.v
-	$$(call content_stamp,$(2) $(SYNTH_DIR)/rsu.ref.v $(SYNTH_DIR)/rsu.ref.v.boxes $(SYNTH_DIR)/libraries.txt $(EQCHECK_PREPARE) $$$$(find $(SYNTH_DIR)/stages -type f | sort),$(EQCHECK_TOOL_VERSION) $(EQCHECK_WALL_S) $(EQCHECK_GOLDEN_X))
+$(3)/inputs.sha256: FORCE $(2) $(or $(4),$(SYNTH_DIR))/rsu.ref.v
+	$$(call content_stamp,$(2) $(or $(4),$(SYNTH_DIR))/rsu.ref.v $(or $(4),$(SYNTH_DIR))/rsu.ref.v.boxes $(or $(4),$(SYNTH_DIR))/libraries.txt $(EQCHECK_PREPARE) $$$$(find $(or $(4),$(SYNTH_DIR))/stages -type f | sort),$(EQCHECK_TOOL_VERSION) $(EQCHECK_WALL_S) $(EQCHECK_GOLDEN_X))
 
 $(3)/equivalent: $(3)/inputs.sha256
 	rm -f $$@
-	tclsh $(EQCHECK_PREPARE) $(3) $(2) $(SYNTH_DIR)/rsu.ref.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/libraries.txt $(EQCHECK_WALL_S) $(SYNTH_THREADS)
+	tclsh $(EQCHECK_PREPARE) $(3) $(2) $(or $(4),$(SYNTH_DIR))/rsu.ref.v $(or $(4),$(SYNTH_DIR))/stages $(or $(4),$(SYNTH_DIR))/libraries.txt $(EQCHECK_WALL_S) $(SYNTH_THREADS)
 	cd "$$$$(realpath $(3))" && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; grep -i 'verdict' run.log; exit $$$$status
 	grep -i 'verdict' $(3)/run.log > $$@
 

@@ -53,7 +53,12 @@ read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
 # SYNTHESIS
-synthesize -stages $out/stages
+# A speed grade may ask for more effort (SYNTH_EFFORT); A0 builds at the default.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 
 # RESULTS
 write_netlist $out/rsu.v
