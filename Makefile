@@ -42,6 +42,10 @@ endif
 # OWN CHECKS
 include tools/checks.mk
 
+# 1.2 GHZ SPEED GRADE
+# tools/grade.mk builds the grade under build/rsu_1200 with A0's rules.
+include tools/grade.mk
+
 # SIGN-OFF
 .PHONY: check early signoff signoff-b0 ci
 check:

@@ -49,6 +49,13 @@ for {set rows [expr {int($exact_height / $row_height) - 2}]} {$rows <= int($exac
   }
 }
 lassign $best error core_rows core_sites core_width core_height
+
+# A grade that takes an existing outline gives its rows and sites.
+if {[info exists core_outline]} {
+  lassign $core_outline core_rows core_sites
+  set core_width [expr {$core_sites * $site_width}]
+  set core_height [expr {$core_rows * $row_height}]
+}
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 

@@ -27,3 +27,9 @@ set recovery_setup_margin 30         ;# ps at SS, kept through detailed routing
 set hold_margin 5                    ;# ps, at both corners
 set hold_buffer_percent 10
 set hold_buffer_prefix hold          ;# the repair's own names, hold<N>
+
+# SPEED GRADE
+# A grade's file of the same name, where it has one, replaces the settings that the grade changes.
+if {[info exists ::env(LAYOUT_GRADE)] && [file exists flow/$::env(LAYOUT_GRADE)/[file tail [info script]]]} {
+  source flow/$::env(LAYOUT_GRADE)/[file tail [info script]]
+}

@@ -18,3 +18,9 @@ set fill_cells {}
 foreach vt $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# SPEED GRADE
+# A grade's file of the same name, where it has one, replaces the settings that the grade changes.
+if {[info exists ::env(LAYOUT_GRADE)] && [file exists flow/$::env(LAYOUT_GRADE)/[file tail [info script]]]} {
+  source flow/$::env(LAYOUT_GRADE)/[file tail [info script]]
+}

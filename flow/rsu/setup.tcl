@@ -125,3 +125,9 @@ set place_density 0.62
 set store_gap_density 10            ;# percent, in channels that cross the store columns
 set store_gap_entry 6.48            ;# um, the cap's reach beyond the columns
 set place_seed 1
+
+# SPEED GRADE
+# A grade's file of the same name follows and replaces the settings that the grade changes.
+if {[info exists ::env(LAYOUT_GRADE)] && $::env(LAYOUT_GRADE) ne ""} {
+  source flow/$::env(LAYOUT_GRADE)/[file tail [info script]]
+}
