@@ -56,12 +56,12 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j 4 --out build/signoff/early
 
 # Every result from the committed files: netlist and its proof, layout to GDS, the views, then the
-# sign-off command and the project's own checks. The checks run even when the command fails, and
-# the target fails if either did.
+# sign-off command and the project's own checks, for A0, then B0, then the 1.2 GHz grade. The checks
+# run even when the command fails, and the target fails if either did.
 # The bump feed points that sign-off compares with the committed copy come from the grid stage.
 signoff: synth equivalence gds views $(LAYOUT_DIR)/power_sources.toml
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=$$?; $(MAKE) checks || status=1; \
-	  $(MAKE) signoff-b0 || status=1; exit $$status
+	  $(MAKE) signoff-b0 || status=1; $(MAKE) grade-signoff || status=1; exit $$status
 
 # B0: the ECO on the routed A0 database and its views, then the command on B0's own configuration
 # and the own checks on B0. A0's sign-off must have run first, since round 1 reads its parasitics.
@@ -69,8 +69,8 @@ signoff-b0: eco views-b0
 	status=0; signoff run signoff/rsu_b0.toml -j 4 --record --out $(B0_SIGNOFF_OUT) || status=$$?; $(MAKE) checks-b0 || status=1; exit $$status
 
 # CI: the function checks, synthesis and its proof, placement with its stops, the proof of the placed
-# netlist, the floorplan check and the early sign-off on the placed DEF.
-ci: check synth equivalence place equivalence-placed layout-check early
+# netlist, the floorplan check and the early sign-off on the placed DEF, for A0 and for the grade.
+ci: check synth equivalence place equivalence-placed layout-check early grade-ci
 
 .PHONY: clean
 clean:

@@ -138,7 +138,7 @@ unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 check_placement
 connect_supplies

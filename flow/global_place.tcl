@@ -17,6 +17,24 @@ foreach box [store_gaps] {
   lappend gap_caps [create_blockage -region $box -max_density $store_gap_density]
 }
 
+# CHANNELS BEHIND THE INNER STORE COLUMNS
+# A grade may cap the density of the channel between the two columns of a store, where
+# global placement can put band logic whose nets then cross the inner column on M6.
+foreach {pattern density} $store_channel_density {
+  set boxes {}
+  foreach inst [macros_of $store_master] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set inner_west [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set inner_east [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box xMin] == $inner_west ? [$box xMax] : [continue]}}]]
+  set outer_west [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box xMin] > $inner_west ? [$box xMin] : [continue]}}]]
+  set core [[ord::get_db_block] getCoreArea]
+  set box [list [um $inner_east] [um [$core yMin]] [um $outer_west] [um [$core yMax]]]
+  lappend gap_caps [create_blockage -region $box -max_density $density]
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 foreach blockage $gap_caps {
   odb::dbBlockage_destroy $blockage

@@ -19,6 +19,23 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file [layout_dir]/congestion.rpt -verbose
 
+# PORT BUFFERS
+# A grade can hold the buffer of each port through the repairs below, which may otherwise
+# take one out and leave the port on logic.
+if {$keep_port_buffers} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+  }
+}
+
 # REPAIR ON ROUTES
 # scan_en is free, as in the tree stage, for the hold of the shift paths.
 estimate_parasitics -global_routing
@@ -30,7 +47,7 @@ repair_timing -setup -setup_margin $setup_margin
 # Slack beyond the margin goes back into area and leakage, which leaves room for
 # the hold buffers of a later stepping.
 repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
@@ -39,8 +56,21 @@ global_route -end_incremental
 
 # The incremental update reroutes only the nets that repair touched, so the whole
 # design is routed once more to spread the congestion that they leave.
-global_route -congestion_iterations $congestion_iterations \
-  -congestion_report_file [layout_dir]/congestion_repaired.rpt -verbose
+tee -variable routed [list global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file [layout_dir]/congestion_repaired.rpt -verbose]
+
+# OVERFLOW
+# Detailed routing starts only at zero overflow, as the router's final congestion total gives it.
+# The last overflow line of the log comes from the pass before the final one, so it is not read.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) / +(\d+) / +(\d+)\s*$} $routed -> horizontal vertical overflow]} {
+  error "global route: the final congestion report has no total"
+}
+write_report global_route_overflow.rpt \
+  "overflow $overflow tracks (largest on one edge: horizontal $horizontal, vertical $vertical)"
+if {$overflow > 0} {
+  save_stage global_route_overflowed
+  error "global route: $overflow tracks over capacity, and detailed routing needs zero"
+}
 
 # TIMING ON ROUTES
 estimate_parasitics -global_routing

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_constraints [lindex $modes [expr {[lsearch $modes shift] + 1}]]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 check_placement
 connect_supplies

@@ -79,3 +79,16 @@ proc worst_clock_slew {clock_ports} {
   }
   return $worst
 }
+
+# HOLD REPAIR
+# A grade may open delay cells to hold repair alone (hold_delay_cells) and add options
+# to the repair (hold_repair_options). A0 has neither.
+proc repair_hold {} {
+  if {[llength $::hold_delay_cells]} {
+    unset_dont_use $::hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent {*}$::hold_repair_options
+  if {[llength $::hold_delay_cells]} {
+    set_dont_use $::hold_delay_cells
+  }
+}

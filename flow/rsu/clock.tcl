@@ -27,6 +27,8 @@ set recovery_setup_margin 30         ;# ps at SS, kept through detailed routing
 set hold_margin 5                    ;# ps, at both corners
 set hold_buffer_percent 10
 set hold_buffer_prefix hold          ;# the repair's own names, hold<N>
+set hold_delay_cells {}
+set hold_repair_options {}
 
 # SPEED GRADE
 # A grade's file of the same name, where it has one, replaces the settings that the grade changes.

@@ -6,6 +6,7 @@
 set clock_routing_layers M4-M7
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.1 M5 0.1 M6 0.05 M7 0.1}
 set congestion_iterations 100
+set keep_port_buffers 0
 
 # DETAILED ROUTE
 set route_threads 8

@@ -124,6 +124,7 @@ set sync_first_stage_patterns {*sync.stage1*}  ;# rsu_sync first stage, also in 
 set place_density 0.62
 set store_gap_density 10            ;# percent, in channels that cross the store columns
 set store_gap_entry 6.48            ;# um, the cap's reach beyond the columns
+set store_channel_density {}        ;# store pattern and percent, for the channel behind its inner column
 set place_seed 1
 
 # SPEED GRADE

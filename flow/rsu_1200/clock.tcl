@@ -1,0 +1,11 @@
+# REPAIR AFTER THE TREE
+# Hold is repaired to 2 ps past the constraints' 10 ps uncertainty, and ends that meet that
+# margin get no padding. The router's estimate of hold at FF came within 0.4 ps of sign-off's
+# on A0, so 2 ps covers the difference.
+set hold_margin 2
+set hold_repair_options {-hold_missed_only}
+
+# The platform bars its xp cells, the hold delay cells among them, for pin access. They are
+# opened to hold repair alone, because one gives the delay of several buffers and the 10 ps
+# rule otherwise adds about 3,000 buffers to A0's, in the channels at the SRAM pins.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
