@@ -795,3 +795,106 @@ modes at SS and FF with setup kept at SS, new cells legalized with every other c
 rerouted, then fill and GDS. B0's own constraints (constraints/b0/) differ from A0's in the two figures above
 only. The room kept beside the macro pin edges and in the channels is where the B0 hold buffers go. No RTL or
 test change is needed for B0.
+
+1.2 GHz speed grade
+-------------------
+
+The speed grade is the block for a 9.6 Gb/s pseudo-channel, which delivers 256 bits every 833 ps. It drops into
+the place of the 1.0 GHz part: the same outline (262.764 x 210.060 um), macros, pins and edges, the same port
+budgets in ns and the same bounds in cycles. It is signed off at the chip's current rules, which are B0's. Its
+configuration is rsu_1200.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.0 GHz (A0)
+     - 1.2 GHz grade
+   * - clk period
+     - 1,000 ps
+     - 833 ps
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - data slew
+     - 150 ps
+     - 110 ps
+   * - crossing and reset bounds (set_max_delay)
+     - 1,000 ps
+     - 833 ps
+   * - each SRAM for the IR check
+     - 6 mW
+     - 7.2 mW
+   * - register port, scan shift
+     - 250 MHz, 100 MHz
+     - 250 MHz, 100 MHz
+   * - RTL, N, pipeline, cycle counts
+     - as above
+     - the same
+   * - synthesis effort
+     - default
+     - high
+
+Pipeline
+~~~~~~~~
+
+We synthesized and placed the release RTL under the grade's constraints and read the worst endpoints of every
+unit before changing anything. At the default effort the placed design missed by 75 ps (9% of the period), on
+two single endpoints of the GF(2^128) multipliers' middle stage, whose next endpoints met with 16 ps
+(sumcheck) and missed by 2 ps (expander). At high effort it missed by 43 ps (5.1%), and after the tree and the
+repair on routes every unit met 833 ps with the release pipeline. No register stage was therefore added. The
+grade's latencies in cycles are A0's, so the round overhead stays at 9 cycles (limit 14) and the chunk at
+22,741 cycles, 6,357 beyond the two array passes (limit 8,192). A chunk then takes 18.9 us in place of 22.7 us.
+The run record of the grade lists the paths and what limits each.
+
+The grade's tightest paths are the column inputs, where the 550 ps budget outside the block leaves 253 ps at
+833 ps for the wire, the port buffer and the skid register's setup, and the array's batching XOR trees.
+
+Timing budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Left, inputs
+     - Left, outputs
+   * - col_*
+     - clk
+     - 550 ps
+     - 550 ps
+     - 253 ps
+     - 253 ps
+   * - chal_*, res_*
+     - clk
+     - 400 ps
+     - 450 ps
+     - 403 ps
+     - 353 ps
+   * - reg_*
+     - reg_clk
+     - 1.6 ns
+     - 1.6 ns
+     - 2.37 ns
+     - 2.37 ns
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade reuses A0's floorplan, grid and scripts. Its settings (flow/rsu_1200) change only what its reports
+called for:
+
+- The core is A0's 762 rows of 4,766 sites and is not sized from the netlist, so the starting utilization
+  follows from the grade's netlist.
+- Hold is repaired to 2 ps past the 10 ps uncertainty, and ends that meet that margin get no padding. The
+  kit's hold delay cells, which the platform bars for pin access, are opened to hold repair alone.
+- Each port's buffer is held through the repair on routes, which once took one out.
+- Global placement keeps the channel between the two weight columns at 30% density, and the global router cuts
+  M2 and M3 by 0.40 and 0.30 in place of 0.45 and 0.35. Both cleared the overflow at the inner weight column's
+  pin edge and in the band beside it.
+- Detailed routing starts only at zero global-route overflow, in A0 as in the grade.
