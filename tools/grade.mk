@@ -27,8 +27,12 @@ $(eval $(call eqcheck_rules,grade-equivalence-placed,$(GRADE_LAYOUT_DIR)/placed.
 grade-synth: $(GRADE_SYNTH_DIR)/rsu.v $(GRADE_SYNTH_DIR)/rsu.ref.v
 
 # LAYOUT
+# Hold repair pads no end that meets the grade's margin (flow/rsu_1200/clock.tcl).
+GRADE_HOLD_OPTIONS := -hold_missed_only
+
 GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_LAYOUT_DIR) LAYOUT_NETLIST=$(GRADE_SYNTH_DIR)/rsu.v \
-  LAYOUT_SDC=$(GRADE_SDC) LAYOUT_GRADE=$(GRADE) VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEW_SDC_FILES="$(GRADE_SDC_FILES)"
+  LAYOUT_SDC=$(GRADE_SDC) LAYOUT_GRADE=$(GRADE) VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEW_SDC_FILES="$(GRADE_SDC_FILES)" \
+  LAYOUT_HOLD_OPTIONS="$(GRADE_HOLD_OPTIONS)"
 
 GRADE_LAYOUT_TARGETS := grade-global-place grade-place grade-cts grade-global-route grade-route grade-final grade-gds \
   grade-views grade-layout-check grade-layout-unit-picture grade-congestion-map grade-layout-final-picture

@@ -11,9 +11,12 @@ LAYOUT_TOOL ?= laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 PICTURE_TOOL ?= openroad -no_splash -exit
 
 # A speed grade's settings (flow/GRADE) and constraints (constraints/GRADE) follow A0's.
+# LAYOUT_HOLD_OPTIONS gives laypnr's own options of repair_timing -hold, which the flow
+# passes on unread, and joins each stage's sums where it is set.
 LAYOUT_GRADE ?=
+LAYOUT_HOLD_OPTIONS ?=
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_GRADE
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_GRADE LAYOUT_HOLD_OPTIONS
 
 LAYOUT_COMMON := flow/lib/common.tcl flow/rsu/setup.tcl $(if $(LAYOUT_GRADE),$(wildcard flow/$(LAYOUT_GRADE)/*.tcl))
 LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.sdc) \
@@ -25,6 +28,7 @@ define layout_stage
 $(LAYOUT_DIR)/$(1).sum: layout-always $(3)
 	@mkdir -p $(LAYOUT_DIR)
 	@sha256sum $(3) $(2) $(LAYOUT_COMMON) > $$@.new
+	$(if $(LAYOUT_HOLD_OPTIONS),@echo 'hold repair options: $(LAYOUT_HOLD_OPTIONS)' >> $$@.new)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(4) &: $(LAYOUT_DIR)/$(1).sum
