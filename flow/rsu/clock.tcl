@@ -28,7 +28,10 @@ set hold_margin 5                    ;# ps, at both corners
 set hold_buffer_percent 10
 set hold_buffer_prefix hold          ;# the repair's own names, hold<N>
 set hold_delay_cells {}
-set hold_repair_options {}
+set hold_repair_options {}           ;# the router's own options, from the tool layer
+if {[info exists ::env(LAYOUT_HOLD_OPTIONS)]} {
+  set hold_repair_options $::env(LAYOUT_HOLD_OPTIONS)
+}
 
 # SPEED GRADE
 # A grade's file of the same name, where it has one, replaces the settings that the grade changes.

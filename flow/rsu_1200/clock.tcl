@@ -1,9 +1,8 @@
 # REPAIR AFTER THE TREE
-# Hold is repaired to 2 ps past the constraints' 10 ps uncertainty, and ends that meet that
-# margin get no padding. The router's estimate of hold at FF came within 0.4 ps of sign-off's
-# on A0, so 2 ps covers the difference.
+# Hold is repaired to 2 ps past the constraints' 10 ps uncertainty, and the tool layer asks
+# the repair to pad no end that meets that margin. The router's estimate of hold at FF came
+# within 0.4 ps of sign-off's on A0, so 2 ps covers the difference.
 set hold_margin 2
-set hold_repair_options {-hold_missed_only}
 
 # The platform bars its xp cells, the hold delay cells among them, for pin access. They are
 # opened to hold repair alone, because one gives the delay of several buffers and the 10 ps
