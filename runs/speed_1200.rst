@@ -1,0 +1,334 @@
+1.2 GHz speed grade
+===================
+
+The grade (configuration rsu_1200) is the block for a 9.6 Gb/s pseudo-channel: clk at 833 ps, with A0's
+outline, pins and port budgets in ns, and B0's rules (hold uncertainty 10 ps, data transition 110 ps). This
+record covers the first synthesis and placement of the release RTL under the grade's constraints, the paths
+that decided whether the RTL changes, the hold and routing trials, the cell account, the sign-off paths and
+what A0 and B0 kept. Every layout here ran on 4 threads to placement and on 8 after it; synthesis took 7 s
+at the default effort and 25 s at high effort, and each layout from the floorplan to the routed, filled
+database 1.5 to 2 minutes.
+
+Release RTL under the grade's constraints
+-----------------------------------------
+
+Trial 0 synthesized the release RTL (N = 32) against constraints/rsu_1200/func.sdc at the default effort and
+placed it in A0's outline. The synthesis estimate missed by 20 ps. The placed timing at SS (ideal clocks,
+after design repair, before any timing repair) missed by 75.2 ps, 9.0% of the period. The worst endpoint of
+each unit, from flow/unit_paths.tcl on the placed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 11 11 22
+
+   * - Unit
+     - Worst endpoint (trial 0)
+     - Trial 0 (ps)
+     - Trial 1 (ps)
+     - What limits it
+   * - sumcheck engine
+     - multiplier.p3_q[53][6], middle stage of the GF(2^128) multiplier
+     - -75.2
+     - +24.0
+     - logic depth (T4 and T3 operand sums, the GF(2^8) product) and the fanout of each a5_q bit, bought with
+       four inverters and two slew buffers on this one endpoint; the next endpoint met by 16 ps
+   * - weight expander
+     - multiplier.p3_q[9][6], the same stage
+     - -50.5
+     - -42.6
+     - the same logic depth; the next endpoints missed by 2 ps and met by 24 ps
+   * - challenge port
+     - port_count[1] from chal_valid
+     - -23.5
+     - +48.2
+     - the 400 ps input budget, which leaves 403 ps at 833 ps
+   * - column packer
+     - u_ingress.in_ready from col_valid
+     - -4.4
+     - -12.8
+     - the 550 ps input budget, which leaves 253 ps for the west pins' wire, the port buffer and the setup
+   * - weight store
+     - request_wdata[376] from the expander's write pointer
+     - -3.5
+     - +61.8
+     - the write-data select across the band
+   * - subfield array
+     - tree_q[0][6], a batching XOR tree
+     - +32.3
+     - +12.3
+     - logic depth: the GF(2^8) product and the 16-input XOR across the array's rows
+   * - result port
+     - drain_data[14]
+     - +56.8
+     - +41.7
+     - wire from the band to the east edge
+   * - data store
+     - request_wdata[227]
+     - +102.9
+     - +52.7
+     - wire from the packer's corner turn
+   * - sequencer
+     - acc_owner
+     - +130.9
+     - +48.4
+     - control decode
+   * - register port
+     - u_control_cross.core_enable
+     - +611.0
+     - +633.2
+     - the 833 ps crossing bound
+
+Both multipliers' middle stages missed at one endpoint each by far more than at the rest, so the misses were
+the placement of two registers and their buffers, not the depth of the stage. Trial 0 was then routed as it
+was: the tree stage's repair met setup (+4.4 ps), and the routed layout met at +1.7 ps by the router's own
+estimate, with hold at FF +6.9 ps and 7,104 hold buffers.
+
+Trial 1 is the same RTL synthesized at high effort, which the synthesis log proposed for a miss under 3%. The
+placed miss fell to 42.6 ps (5.1% of the period), at the expander multiplier's middle stage again, and every
+other unit came within 13 ps. Routed, it met at +6.4 ps (router's estimate). A sign-off run of timing,
+electrical and clocks on that layout gave::
+
+    PASS  slack        36 of 36 items passed, 446 s
+    PASS  clocks       16 of 16 items passed, 1039 s
+    FAIL  electrical   12 of 13 items passed, 445 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: col_data[39]
+    figures: period_ns=0.833 setup_slack_ns=0.007582 hold_slack_ns=0.005288
+
+So the release pipeline meets 833 ps after the tree and the repair on routes in every mode and corner, and no
+report called for a register stage. We added none. The grade's cycle counts are A0's: the bench at 0.833 ns
+gives round overhead 9 (limit 14) and chunk_cycles 22,741, which is 6,357 beyond the two array passes (limit
+8,192). The synthesis effort is the grade's only synthesis setting (tools/grade.mk).
+
+col_data[39] had lost its port buffer in the repair on routes (it was there after the tree, input31958), so
+the grade holds every port's buffer through that repair (flow/rsu_1200/route.tcl).
+
+Hold
+----
+
+Trial 1 repaired hold as A0 does, to 5 ps past the uncertainty with buffers only, and ended with 7,346 hold
+buffers (3.99% of the cell area), 2,963 more than A0 under the doubled uncertainty. About 1,400 of the extra
+buffers sat in the band and the channels at the SRAM pins. The grade now repairs to 2 ps past the 10 ps
+uncertainty, with the router's option that pads no end which meets that margin (tools/grade.mk), and opens
+the platform's HB delay cells to hold repair alone. The 2 ps cover the router's estimate against sign-off, which
+differed by 0.4 ps at FF on A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, router's estimate)
+     - Trial 1, A0's hold repair
+     - Grade, 2 ps margin, missed ends only, delay cells
+   * - hold buffers
+     - 7,346 (610.9 um2, 3.99%)
+     - 1,903 (135.4 um2, 0.91%)
+   * - hold at FF / SS
+     - +5.1 / +26.1 ps
+     - +0.6 / +11.8 ps
+   * - setup at SS
+     - +6.4 ps
+     - +9.7 ps
+   * - standard cells
+     - 104,286
+     - 99,478
+
+Global-route trials
+-------------------
+
+The router prints an overflow line after each pass of its congestion loop and leaves the loop when a pass
+ends at zero, so the last such line in a log is from the pass before the final one. The final congestion
+table gives the result (tools/README.rst, global route). Read that way,
+A0's release layout and trials 0 and 1 ended global routing at zero overflow, and the figure of one track on
+one edge that runs/a0_closure.rst and the README of release 1.0 give for A0 is that earlier pass. The flow
+now reads the final table's total from the router's output and stops before detailed routing when it is not
+0 (flow/global_route.tcl). It was seen to stop the trial 2 layout, whose report
+(global_route_overflow.rpt) read::
+
+    overflow 3 tracks (largest on one edge: horizontal 1, vertical 1)
+
+With the new hold repair the grade's first route ended at 4 tracks on 4 edges: horizontal edges in the gcell
+column at the inner weight column's pin edge (x 196.1 um, y 84 to 93 um), where M2 holds the whole
+capacity of 8 tracks, and vertical ones in the band beside it (x 184 to 189 um). The nets on those edges ran
+from band logic to cells that global placement had put in the channel between the two weight columns and
+beyond it, so they crossed the inner column on M6 and dropped at its pin edge. Each trial changed what one of
+these causes needed and was judged at global route (final table total, in tracks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 36
+
+   * - Trial
+     - Change from the grade's first settings
+     - Overflow
+     - What followed
+   * - first
+     - none (hold repair as above)
+     - 4
+     - pin edge of the inner weight column, band beside it
+   * - 2
+     - store-gap density cap reaching 12.96 um past the columns (A0 6.48)
+     - 3
+     - the same edges
+   * - 3
+     - cap reaching 19.44 um
+     - 0
+     - band edges near the gap, setup -3.5 ps at global route
+   * - 4
+     - cap 19.44 um, M2 cut 0.40
+     - 1
+     - the inner column's back edge
+   * - 5
+     - M2 cut 0.40
+     - 0
+     - hold at FF -0.6 ps at global route
+   * - 6
+     - cap 19.44 um, weight channel at 30% density
+     - 1
+     - vertical edge in the band (x 187 um)
+   * - 7
+     - weight channel at 30%
+     - 2
+     - vertical edges in the band (x 180 to 183 um)
+   * - 8
+     - weight channel at 30%, M2 and M3 cuts 0.40 and 0.30
+     - 0
+     - setup +7.5, hold at FF +0.8 ps at global route; routed with 0 violations. Taken
+   * - 9
+     - as 8, cap 19.44 um
+     - 0
+     - setup -0.9 ps at global route
+   * - 10
+     - cap 19.44 um, M2 and M3 cuts 0.40 and 0.30
+     - 0
+     - hold at FF -1.1 ps at global route
+
+Trial 8 removes both causes, the band logic in the weight channel and the one track that the pin-edge and
+band edges lacked, and kept the best timing at global route. Its settings are the grade's
+(flow/rsu_1200/setup.tcl and route.tcl). The trials show how little margin the weight column's pin edge has:
+single settings moved one track between neighbouring edges.
+
+Cell account
+------------
+
+checks/cell_account.py on the grade's DEFs and logs (synthesis, scan swap, placed, tree, routed):
+
+.. code-block:: text
+
+    kind                                     synthesis scan swap placed clock tree routed
+    macro                                    12        12        12     12         12
+    tap and end cap                          0         9612      9612   9612       9612
+    clock tree                               0         0         0      508        508
+    hold buffer                              0         0         0      1687       1903
+    port buffer                              0         0         0      682        682
+    scan enable tree and scan-out gate       0         0         675    583        583
+    slew, load and fanout repair (load_slew) 0         0         2426   2898       2962
+    timing buffer (rebuffer)                 0         0         22799  22020      22020
+    logic rebuilt by setup repair (remap)    0         0         0      890        890
+    register or clock gate of the RTL        15302     15302     15302  15302      15302
+    logic from synthesis                     56943     56943     55564  54627      54627
+    tie cell                                 1         1         1      1          1
+    standard cells without taps and fill     72246     72246     96767  99198      99478
+
+Against A0 the grade has 279 more cells from synthesis, 4,756 more timing buffers from timing-driven global
+placement, 1,811 more slew repair buffers (the 110 ps limit), 2,480 fewer hold buffers and 4,332 more cells
+in all (99,478 against 95,146).
+
+Sign-off
+--------
+
+The first whole run of ``signoff run signoff/rsu_1200.toml -j 4`` judged the layout of commit 5622704
+(build/rsu_1200/layout/final.def, sha256 8512a646...), 41 minutes::
+
+    PASS  slack        36 of 36 items passed, 884 s
+    PASS  electrical   13 of 13 items passed, 882 s
+    PASS  clocks       16 of 16 items passed, 1692 s
+    PASS  ir           2 of 2 items passed, 1290 s
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2442 s
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.built: there is no file build/rsu_1200/layout/power_sources.toml
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for rsu_1200: run once with --record, and commit it
+    SIGNOFF FAIL rsu_1200 (not signed off): 28 passed; failed: rebuilt, record
+
+Both errors are of the run, not of the layout: the bump feed points had not been written for the grade's
+folder (make grade-signoff now builds them, and they equal the committed copy), and the grade had no
+recorded figures yet. The run with --record from a clean checkout is in runs/signoff.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - Limit
+   * - setup WNS func SS / TT / FF
+     - +11.3 / +90.4 / +125.8 ps
+     - >= 0
+   * - hold WNS func and shift, SS / TT / FF
+     - +10.9 / +5.9 / +0.1 ps
+     - >= 0, 10 ps uncertainty
+   * - worst data slew (SS)
+     - 90.8 ps
+     - 110 ps
+   * - clock-pin slew at TT
+     - 37.3 ps
+     - 60 ps
+   * - port skew (clk, SS)
+     - 22.3 ps
+     - 41.65 ps
+   * - static IR drop VDD / VSS
+     - 1.79% / 1.24%
+     - 3%, SRAMs at 7.2 mW
+   * - power on the workload (TT)
+     - 154.3 mW (SRAMs 126.9 mW)
+     - estimate
+   * - line and branch coverage
+     - 99.5%, 99.1%
+     - 90%
+   * - mutants, control mutants
+     - 30 of 30, 17 of 20
+     - 85%, 70%
+
+The five worst setup paths (timing/func/SS/setup.rpt), slack in ns::
+
+    col_data[112] -> u_packer.u_ingress.skid_data[112]   0.0113
+    col_data[169] -> u_packer.u_ingress.skid_data[169]   0.0141
+    col_data[11]  -> u_packer.u_ingress.skid_data[11]    0.0142
+    col_data[5]   -> u_packer.u_ingress.out_data[5]      0.0142
+    col_data[52]  -> u_packer.u_ingress.skid_data[52]    0.0147
+
+All five are column inputs. The 550 ps input budget leaves 253 ps at 833 ps for the port buffer, the wire from
+the west pins to the skid registers and their setup, so the port budget limits them.
+
+The five worst hold paths (timing/func/FF/hold.rpt, the same in shift), slack in ns::
+
+    u_sumcheck.held_t[12]          -> u_array.g_row[6]...multiplier_cell.weight_q[7] (SI)   0.0001
+    u_sumcheck.held_t[2]           -> u_array.g_row[6]...multiplier_cell.weight_q[6] (SI)   0.0002
+    u_sumcheck.plan_poly           -> u_sumcheck.tag_index[2][7] (SI)                       0.0003
+    u_array.g_row[6]...acc_bytes[3] -> u_array.weight_q[49] (SI)                            0.0008
+    u_sumcheck.c2[24]              -> u_weight_store.g_bank[2].u_sram.rdata[29] (SI)        0.0014
+
+Each is a scan hop, QN straight into the next flop's SI, between flops on different gated branches of the tree
+(the sumcheck's held-value gate against the array's operand gate, 26 ps apart at FF). The 10 ps uncertainty
+and the skew between the branches limit them. The repair aimed at 2 ps and left these under it, which is what
+the margin above the rule is for; they meet the rule.
+
+The own checks on the grade (make grade-checks, on this sign-off's files) passed: utilization 56.46% at the
+floorplan stage, SLVT 4.40% of the cells, hold buffers 0.91% of the cell area, clock slew at every tree pin at
+most 67.7 ps (SS), 59.9 ps (TT) and 58.4 ps (FF) in both modes, all eight chains shifted, and the four-state
+reset run.
+
+What A0 and B0 kept
+-------------------
+
+The grade changed shared files of the flow (flow/rsu/setup.tcl, clock.tcl and route.tcl, flow/size.tcl,
+flow/global_place.tcl, flow/global_route.tcl, flow/cts.tcl, flow/shift_hold.tcl, flow/lib/clock.tcl and the
+synthesis and layout make rules), each with A0's setting as the default. A0 rebuilt from these files, at
+commit c7788b2 and again with the changes of commit 5622704, gave the netlist and DEFs of release 1.0's build
+(clean checkout of commit 24ea098) byte for byte. The sha256 of each, the same in all three builds::
+
+    1a6c4c1ab4f7ec9fd596dd61e061d8cdf250e82a5d2ef7644802d0939cd8fd4e  build/synth/rsu.v
+    b2c19dc82324b42fe15f29e25507b8336ac4721025d655b868d2360214d9e636  build/layout/placed.def
+    856788b735b36b516bedbff75ebdbf4cc002fd52aaa96e78426a4567991f8203  build/layout/final.def
+
+The RTL, the testbench and A0's and B0's constraints and sign-off configurations are unchanged, so the B0 ECO
+starts from the same database.
