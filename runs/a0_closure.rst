@@ -368,3 +368,14 @@ Not run or not met
 
 - Global routing still leaves one track on one edge (above).
 - The trials were judged by the router's own estimates. Only the closed layout went through sign-off.
+
+Correction
+----------
+
+The overflow of one track on one edge that this record gives for the closed A0 is the router's overflow line
+of the pass before its last. The router leaves its congestion loop when a pass ends at zero, and the final
+congestion table of the release 1.0 build's global route has a total of 0, as has that of A0 rebuilt by the
+current flow. The closed A0 was therefore routed in detail at zero overflow. The logs of the floorplan trials
+above were not read again. The flow now reads that table and stops at any overflow
+(runs/speed_1200.rst, global-route trials), and the rebuilt A0 passes it.
+

@@ -124,3 +124,40 @@ standard-cell area in um2 without the macros (17,460 um2).
      - as above
      - 0 (router), DRC and LVS passed
      - 14,121 (A0), 14,182 (B0)
+   * - `grade, release RTL at 833 ps <speed_1200.rst>`_ (trial 0, default effort)
+     - 80802d8 and drafts
+     - routed, router's estimate
+     - -75.2 placed, +1.7 routed
+     - -163.8 placed, 0 routed
+     - +6.9 (estimate, FF)
+     - 0 (final table)
+     - 0 (router)
+     - 15,253
+   * - `grade, high effort <speed_1200.rst>`_ (trial 1)
+     - 80802d8 and drafts
+     - routed; sign-off of slack, electrical, clocks
+     - -42.6 placed, +7.6 (sign-off)
+     - -458.3 placed, 0
+     - +5.3 (sign-off, FF)
+     - 0 (final table)
+     - 0 (router); port buffer missing on col_data[39]
+     - 15,315
+   * - `grade, global-route trials <speed_1200.rst>`_ (10 trials)
+     - c7788b2 drafts
+     - global route
+     - -3.5 to +16.8 (router's estimate, SS)
+     - 0 to -5.0
+     - -1.9 to +0.8 (estimate, FF)
+     - 0 to 4 tracks
+     - not routed
+     - about 14,950
+   * - `grade, first whole sign-off <speed_1200.rst>`_, FAIL on rebuilt and record only
+     - 5622704 layout
+     - sign-off, both modes, SS/TT/FF
+     - +11.3
+     - 0
+     - +0.1 (FF, 10 ps uncertainty)
+     - 0 (final table)
+     - 0 (router), DRC and LVS passed
+     - 14,918
+
