@@ -3,7 +3,7 @@
 The RSU packs a witness chunk of sixteen GF(2^8) columns into 1,024 GF(2^128) rows, computes the
 ring-switching tensor against an evaluation point and runs the ten-round sumcheck on the packed rows.
 It is one flat ASAP7 block at 1.0 GHz with twelve SRAM macros, with column ingress on the west edge
-and the challenge and result ports on the east edge. The specification is doc/specification.rst and
+and the challenge and result ports on the east edge, and has a 1.2 GHz speed grade in the same outline. The specification is doc/specification.rst and
 the port and register behaviour doc/interface.rst. Chip integration is in doc/integration.rst.
 
 ![Placed and routed A0, cells coloured by unit](doc/images/rsu_units.png)
@@ -13,85 +13,96 @@ transpose column west, the data pair facing east and the weight pair facing west
 between them with the subfield array (green), sumcheck engine (red) and weight expander (orange),
 the port registers at the west and east pins, and the register, scan and clock pins on the north edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that carries this README. Its figures come from one `make signoff` from a
-clean checkout of commit 24ea098 with build/ empty, followed by `signoff run --release` on both configurations
-(runs/signoff.rst, runs/eco_b0.rst, figures in runs/signoff.csv).
+Release 1.1 adds the 1.2 GHz speed grade (configuration rsu_1200, runs/speed_1200.rst): the same RTL,
+outline, pins and port budgets, with clk at 833 ps and signed off at B0's rules. A0 and B0 are rebuilt
+unchanged: A0's synthesized netlist and routed DEF equal release 1.0's byte for byte.
 
-- A0, signoff/rsu.toml: `make signoff` SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (30 passed),
-  own checks PASS.
-- B0, signoff/rsu_b0.toml: `make signoff` SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS
-  (31 passed), own checks PASS.
-
-Both revisions are signed off at their own targets. No row stands in signoff/pending.
+The grade's figures below come from its first whole sign-off, on the layout of commit 5622704
+(runs/speed_1200.rst): every check passed but rebuilt and record, which failed for that run's missing
+feed-point file and first recording. The A0 and B0 figures are release 1.0's (commit 24ea098), which the
+byte-identical rebuild of A0 repeats. `make signoff` and `signoff run --release` from a clean checkout of
+release 1.1 have not run yet, so release 1.1 is not signed off.
 
 ## Targets and results
 
 Figures that rest on the typical-only SRAM views (timing through the memories, power, IR drop) are
-estimates. "sign-off" is the run named above, "own" a script of make checks or make checks-b0.
+estimates. "sign-off" is the run named above, "own" a script of make checks, make checks-b0 or make
+grade-checks. A0 and B0 figures are release 1.0's, which the byte-identical rebuild repeats.
 
-| Target | Limit | A0 | B0 | Run |
-|---|---|---|---|---|
-| subfield multipliers N | 32 to 128, nearest 50,000 cells | 32 | 32 | size trials |
-| synthesized cells | about 50,000 planned | 71,967 (planned size corrected) | 71,967 | sign-off |
-| routed standard cells | | 95,146 (taps and fill aside) | 95,932 | sign-off |
-| starting utilization | 56% | 56.02% | same outline | own |
-| outline | 1.25:1, fixed at RTL freeze | die 262.764 x 210.060 um (55,196 um2) | same | sign-off |
-| setup at SS, func and shift | >= 0, 30 ps uncertainty, 5% OCV | +37.1 ps, +789 ps | +37.1 ps, +789 ps | sign-off |
-| hold uncertainty | 5 ps A0, 10 ps B0 | 5 ps | 10 ps | sign-off |
-| hold at SS, TT, FF, func | >= 0 | +21.4, +14.1, +9.7 ps | +22.9, +9.1, +4.7 ps | sign-off |
-| hold at SS, TT, FF, shift | >= 0 | +9.7, +6.8, +0.5 ps | +22.9, +9.1, +4.7 ps | sign-off |
-| data slew, worst at SS | 150 ps A0, 110 ps B0 | 111.4 ps | 104.4 ps | sign-off |
-| clock slew at every tree pin, SS / TT / FF, both modes | 100 ps | 66.2 / 55.6 / 53.3 ps | same | own |
-| clock-pin slew at TT | 60 ps | 46.6 ps | 46.6 ps | sign-off |
-| clock skew, port skew | 30 ps port skew | 24.9, 9.6 ps | 24.9, 9.6 ps | sign-off |
-| static IR drop | 3% per rail, 6 mW per SRAM | 1.48% | 1.48% | sign-off, estimate |
-| power on the workload | | 128.6 mW | 128.7 mW | sign-off, estimate |
-| SLVT share | at most 28% of cells | 1.64% | 1.63% | own |
-| hold buffers | under 8% of cell area | 2.51% (4,383 cells) | 2.92% (5,162 cells) | own |
-| cells moved by the ECO | at most 3% (2,854) | | 1 | sign-off frozen, own |
-| frozen clock tree, pins, outline, logic | unchanged | | unchanged | sign-off frozen |
-| global-route overflow | 0 | 1 track on 1 edge (26 in the first route) | ECO reroute only | a0_closure |
-| router violations, DRC, LVS | 0, no class beyond stock | 0, passed, passed | 0, passed, passed | sign-off |
-| chunk_cycles - 2 x 262,144/N | at most 8,192 | 22,741 - 16,384 = 6,357 | same | sign-off bench |
-| round overhead over 4P | at most 14 | 9 | 9 | sign-off bench |
-| line and branch coverage | 90% | 99.5%, 99.1% | same | sign-off |
-| mutants, control mutants | 85%, 70% | 30 of 30, 17 of 20 | same | sign-off |
-| scan chains | 8, every flop | 7 x 2,148 or 2,149 clk flops, 123 reg_clk flops, all shifted | all shifted | own |
+| Target | Limit | A0 | B0 | 1.2 GHz grade | Run |
+|---|---|---|---|---|---|
+| clk period | 1.0 ns; grade 0.833 ns | 1.0 ns | 1.0 ns | 0.833 ns | sign-off |
+| subfield multipliers N | 32 to 128, nearest 50,000 cells | 32 | 32 | 32 | size trials |
+| synthesized cells | about 50,000 planned | 71,967 (planned size corrected) | 71,967 | 72,246 (high effort) | sign-off |
+| routed standard cells | | 95,146 (taps and fill aside) | 95,932 | 99,478 | sign-off |
+| starting utilization | 56% | 56.02% | same outline | 56.46% in A0's outline | own |
+| outline | 1.25:1, fixed at RTL freeze | die 262.764 x 210.060 um (55,196 um2) | same | same | sign-off |
+| setup at SS, func and shift | >= 0, 30 ps uncertainty, 5% OCV | +37.1 ps, +789 ps | +37.1 ps, +789 ps | +11.3 ps, +640.6 ps | sign-off |
+| hold uncertainty | 5 ps A0, 10 ps B0 and grade | 5 ps | 10 ps | 10 ps | sign-off |
+| hold at SS, TT, FF, func | >= 0 | +21.4, +14.1, +9.7 ps | +22.9, +9.1, +4.7 ps | +10.9, +5.9, +0.1 ps | sign-off |
+| hold at SS, TT, FF, shift | >= 0 | +9.7, +6.8, +0.5 ps | +22.9, +9.1, +4.7 ps | +10.9, +5.9, +0.1 ps | sign-off |
+| data slew, worst at SS | 150 ps A0, 110 ps B0 and grade | 111.4 ps | 104.4 ps | 90.8 ps | sign-off |
+| clock slew at every tree pin, SS / TT / FF, both modes | 100 ps | 66.2 / 55.6 / 53.3 ps | same | 67.7 / 59.9 / 58.4 ps | own |
+| clock-pin slew at TT | 60 ps | 46.6 ps | 46.6 ps | 37.3 ps | sign-off |
+| clock skew, port skew | port skew as sign-off gives it: 30 ps at 1.0 GHz, 41.65 ps at 833 ps | 24.9, 9.6 ps | 24.9, 9.6 ps | 39.7, 22.3 ps | sign-off |
+| static IR drop | 3% per rail; SRAMs at 6 mW, grade 7.2 mW | 1.48% | 1.48% | 1.79% | sign-off, estimate |
+| power on the workload | | 128.6 mW | 128.7 mW | 154.3 mW | sign-off, estimate |
+| SLVT share | at most 28% of cells | 1.64% | 1.63% | 4.40% | own |
+| hold buffers | under 8% of cell area | 2.51% (4,383 cells) | 2.92% (5,162 cells) | 0.91% (1,903 cells) | own |
+| cells moved by the ECO | at most 3% (2,854) | | 1 | | sign-off frozen, own |
+| frozen clock tree, pins, outline, logic | unchanged | | unchanged | | sign-off frozen |
+| global-route overflow | 0 | 0 (final table) | ECO reroute only | 0 (final table) | flow, speed_1200 |
+| router violations, DRC, LVS | 0, no class beyond stock | 0, passed, passed | 0, passed, passed | 0, passed, passed | sign-off |
+| chunk_cycles - 2 x 262,144/N | at most 8,192 | 22,741 - 16,384 = 6,357 | same | same | sign-off bench |
+| round overhead over 4P | at most 14 | 9 | 9 | 9 | sign-off bench |
+| line and branch coverage | 90% | 99.5%, 99.1% | same | 99.5%, 99.1% | sign-off |
+| mutants, control mutants | 85%, 70% | 30 of 30, 17 of 20 | same | 30 of 30, 17 of 20 | sign-off |
+| scan chains | 8, every flop | 7 x 2,148 or 2,149 clk flops, 123 reg_clk flops, all shifted | all shifted | all shifted | own |
 
 ## Status
 
-The RTL is frozen at commit 6e3b9b2 (N = 32). The block has one hierarchy level, so flat timing
-across a hierarchy does not apply.
+The RTL is frozen at commit 6e3b9b2 (N = 32), and the 1.2 GHz grade uses it unchanged. The block has one
+hierarchy level, so flat timing across a hierarchy does not apply.
 
 Closed:
 - Specification, interface and integration notes, review tables (the plan, its second review and the
   floorplan revision F1 to F5), reference model, RTL, and a testbench of eleven runs in both
   simulators, with a probe build that models metastability and watches the multiplier clock gates.
 - A0 closure (runs/a0_closure.rst): a floorplan along the data flow with the three units that read
-  both stores in the band between them, the SRAM grid's M6 trimmed, global-route overflow from 26
-  edges to 1, a cell account by stage and kind with power recovery (99,876 to 95,146 cells), the
-  worst paths, and the B0 starting point.
+  both stores in the band between them, the SRAM grid's M6 trimmed, a cell account by stage and kind
+  with power recovery (99,876 to 95,146 cells), the worst paths, and the B0 starting point.
 - B0 ECO (runs/eco_b0.rst): constraints that differ from A0's only in the hold uncertainty and the
   data transition, scripted rounds on the routed A0 database, its own sign-off configuration with a
   frozen table and a cells-moved goal, views of both revisions.
-- `make signoff` from a clean checkout gives SIGNOFF PASS for A0 (signoff/rsu.toml) and for B0
-  (signoff/rsu_b0.toml), and the own checks pass on both.
+- 1.2 GHz grade (runs/speed_1200.rst): the release RTL's unit paths at 833 ps, which called for no new
+  register stage (round overhead 9, chunk 6,357 cycles beyond the array passes, as in A0); constraints
+  that differ from A0's in the period, hold uncertainty, data transition and crossing bounds; layout
+  settings that keep A0's outline and pins, hold repair to a stated 2 ps margin with no padding of ends
+  that meet it (1,903 hold buffers), and global routing at zero overflow before detailed routing.
+- Global routing. The flow reads the router's final congestion table and stops before detailed
+  routing at any overflow. A0's global route, read that way, ends at 0; the one track of release 1.0's
+  notes was the overflow line of the pass before the last (runs/a0_closure.rst, correction).
+- CI runs A0's and the grade's function checks, synthesis and placement with their proofs, the
+  floorplan checks and the early sign-off (17 minutes on a clean clone of commit 2110702).
 
 Open:
-- Global routing leaves one track of overflow on one gcell edge at the transpose column's pin edge,
-  over an SRAM-grid strap. Detailed routing was started there, against the rule of routing at zero
-  overflow, and closed it with 0 violations (runs/a0_closure.rst).
 - Mutant 92 (a reset value one cycle early) survives: no port test can see it. Mutants 99 (the
   CHUNKS filter) and 105 (a clock gate held on) are caught only by the probe build in make checks,
-  which sign-off's bench cannot hold (doc/verification.rst).
+  which sign-off's bench cannot hold (doc/verification.rst). The grade's RTL is A0's, so the same
+  three survive there.
 - The locked limits give cells = 100000 where the requirements plan about 50,000. The measured
   count is within both readings.
 - The B0 limits of 10 ps and 110 ps are held by B0's SDC files, which sign-off reads, and not by the
-  limits file, which B0 includes unchanged (runs/eco_b0.rst).
+  limits file, which B0 includes unchanged (runs/eco_b0.rst). The grade's own limits file states them.
 - The ECO's hold repair pads ends that meet hold narrowly, so it adds more buffers than the one
-  failing end needs (779, 0.4% of the cell area).
+  failing end needs (779, 0.4% of the cell area). B0 is frozen, so its ECO is unchanged; the grade's
+  repair pads none.
+- The grade's hold slack at FF is +0.1 ps, on scan hops between gated branches of the tree, under
+  its own 2 ps margin: the repair left a few ends short of the margin, and they meet the rule.
+- The grade's setup margin is 11.3 ps, on the column inputs, whose 550 ps budget outside the block
+  leaves 253 ps at 833 ps.
 
 ## Use
 
@@ -99,9 +110,12 @@ Required tools: the installed `signoff` command (sign-off), the synthesis, layou
 equivalence tools listed in tools/README.rst, OpenROAD, Verilator and KLayout.
 
 - Test command (what CI runs through `.ci/run`): `make ci`
-- Everything from a clean checkout, A0 and B0, to GDS, views, sign-off and the own checks: `make signoff`
+- Everything from a clean checkout, A0, B0 and the 1.2 GHz grade, to GDS, views, sign-off and the own
+  checks: `make signoff`
 - Stages: `make synth`, `make equivalence`, `make place`, `make route`, `make gds`, `make views`,
   `make checks`, `make eco`, `make views-b0`, `make checks-b0`
-- Pictures: `make layout-unit-picture`, `make congestion-map`
+- The grade's stages, into build/rsu_1200: `make grade-synth`, `make grade-place`, `make grade-route`,
+  `make grade-gds`, `make grade-views`, `make grade-signoff`, `make grade-checks`
+- Pictures: `make layout-unit-picture`, `make congestion-map`, and the grade's with the prefix `grade-`
 
 build/ may be a link to a cache folder. Stages are redone when the content of their inputs changes.
