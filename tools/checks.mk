@@ -103,6 +103,16 @@ check-cells-moved:
 	python3 checks/cells_moved.py $(CELLS_MOVED_START) $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --max-pct $(CELLS_MOVED_MAX_PCT)
 
+# PINS AGAINST A0
+# A speed grade takes A0's place on the chip, so its abstract must have A0's outline and every
+# pin of A0 with the same direction, use, layer and shapes.
+PINS_REFERENCE_LEF ?= build/views/rsu.lef
+PINS_LEF ?= build/rsu_1200/views/rsu.lef
+
+.PHONY: check-pins
+check-pins:
+	python3 checks/compare_pins.py $(PINS_REFERENCE_LEF) $(PINS_LEF)
+
 # PROBE BUILD
 # The testbench with the metastability model at every synchronizer and the watch on the
 # multiplier clock gates, which sign-off's bench may not hold since they look inside the RTL.

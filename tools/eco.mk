@@ -71,6 +71,8 @@ $(ECO_DIR)/eco_check.rpt: $(ECO_LAST)/final.odb $(ECO_LAST)/final.spef $(ECO_INP
 	cp $(ECO_DIR)/check/eco_check.rpt $@
 
 # B0 HAND-OFF VIEWS
+# A0's view rules on the ECO database. B0's mode files source A0's, so both sets are
+# prerequisites of its constraint views.
 B0_VIEWS_DIR ?= build/views_b0
 B0_SDC_FILES := $(wildcard constraints/*.sdc) $(B0_SDC)
 $(eval $(call view_rules,$(ECO_DIR),$(B0_VIEWS_DIR),constraints/b0/func.sdc,$(B0_SDC_FILES)))

@@ -30,18 +30,21 @@ grade-synth: $(GRADE_SYNTH_DIR)/rsu.v $(GRADE_SYNTH_DIR)/rsu.ref.v
 # Hold repair pads no end that meets the grade's margin (flow/rsu_1200/clock.tcl).
 GRADE_HOLD_OPTIONS := -hold_missed_only
 
+# The grade takes A0's pins as A0's grid stage leaves them, so that it drops into A0's place.
+GRADE_PIN_SOURCE := $(LAYOUT_DIR)/pdn.def
+
 GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_LAYOUT_DIR) LAYOUT_NETLIST=$(GRADE_SYNTH_DIR)/rsu.v \
   LAYOUT_SDC=$(GRADE_SDC) LAYOUT_GRADE=$(GRADE) VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEW_SDC_FILES="$(GRADE_SDC_FILES)" \
-  LAYOUT_HOLD_OPTIONS="$(GRADE_HOLD_OPTIONS)"
+  LAYOUT_HOLD_OPTIONS="$(GRADE_HOLD_OPTIONS)" LAYOUT_PIN_SOURCE=$(GRADE_PIN_SOURCE)
 
 GRADE_LAYOUT_TARGETS := grade-global-place grade-place grade-cts grade-global-route grade-route grade-final grade-gds \
   grade-views grade-layout-check grade-layout-unit-picture grade-congestion-map grade-layout-final-picture
 
 .PHONY: $(GRADE_LAYOUT_TARGETS) grade-power-sources
-$(GRADE_LAYOUT_TARGETS): grade-synth
+$(GRADE_LAYOUT_TARGETS): grade-synth $(GRADE_PIN_SOURCE)
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
-grade-power-sources: grade-synth
+grade-power-sources: grade-synth $(GRADE_PIN_SOURCE)
 	$(GRADE_MAKE) $(GRADE_LAYOUT_DIR)/power_sources.toml
 
 # SIGN-OFF

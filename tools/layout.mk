@@ -13,10 +13,12 @@ PICTURE_TOOL ?= openroad -no_splash -exit
 # A speed grade's settings (flow/GRADE) and constraints (constraints/GRADE) follow A0's.
 # LAYOUT_HOLD_OPTIONS gives laypnr's own options of repair_timing -hold, which the flow
 # passes on unread, and joins each stage's sums where it is set.
+# LAYOUT_PIN_SOURCE names a DEF whose signal pins the floorplan takes over as they are.
 LAYOUT_GRADE ?=
 LAYOUT_HOLD_OPTIONS ?=
+LAYOUT_PIN_SOURCE ?=
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_GRADE LAYOUT_HOLD_OPTIONS
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_GRADE LAYOUT_HOLD_OPTIONS LAYOUT_PIN_SOURCE
 
 LAYOUT_COMMON := flow/lib/common.tcl flow/rsu/setup.tcl $(if $(LAYOUT_GRADE),$(wildcard flow/$(LAYOUT_GRADE)/*.tcl))
 LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.sdc) \
@@ -36,7 +38,7 @@ $(4) &: $(LAYOUT_DIR)/$(1).sum
 endef
 
 $(eval $(call layout_stage,size,flow/size.tcl,$(LAYOUT_NETLIST),$(LAYOUT_DIR)/size.tcl))
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_DIR)/size.tcl $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS) flow/rsu/floorplan.tcl,$(LAYOUT_DIR)/floorplan.odb))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_DIR)/size.tcl $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS) flow/rsu/floorplan.tcl $(LAYOUT_PIN_SOURCE),$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/floorplan.odb,$(LAYOUT_DIR)/pdn.odb $(LAYOUT_DIR)/pdn.def))
 $(eval $(call layout_stage,sources,flow/power_sources.tcl,$(LAYOUT_DIR)/pdn.odb,$(LAYOUT_DIR)/power_sources.tcl $(LAYOUT_DIR)/power_sources.toml))
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(LAYOUT_DIR)/pdn.odb,$(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_DIR)/scan_swap.def))
@@ -89,10 +91,20 @@ $(eval $(call gds_rules,$(LAYOUT_DIR)))
 # gives the fast model the slow corner's delays.
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_SDC_TOOL ?= openroad -no_splash -no_init -threads 4 -exit
+VIEW_CHECK_TOOL ?= openroad -no_splash -no_init -threads 1 -exit
+# A port path of the view may differ from the committed file's by the difference of their
+# reference pins' arrivals, and any path by this much more.
+VIEW_TOLERANCE_PS := 0.5
 
 # $(call view_rules,LAYOUT,VIEWS,SDC,SDC_FILES)
-# Views of LAYOUT/final.odb in VIEWS, the timing models from the mode file SDC, with copies
-# of SDC_FILES under the same names below constraints/.
+# Views of LAYOUT/final.odb in VIEWS, the timing models from the mode file SDC. Each mode's
+# constraints are written from the file of that name beside SDC, which sources others of
+# SDC_FILES, as one file that needs no other. openroad writes them from the final DEF with
+# every corner loaded, since laypnr picks reference pins behind clock gates, which OpenSTA
+# leaves unclocked in shift mode. openroad then times each view against its committed file,
+# one corner a session, and the views stand only if every endpoint agrees.
 define view_rules
 $(2)/rsu.lef $(2)/rsu.v &: $(1)/final.odb flow/views.tcl
 	@mkdir -p $(2)
@@ -103,9 +115,30 @@ $(2)/rsu_%.lib $(2)/rsu_%.spef &: $(1)/final.odb flow/views.tcl $(4)
 	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) LAYOUT_SDC=$(3) VIEW_PART=timing VIEW_CORNER=$$* \
 	  $$(LAYOUT_TOOL) -log $(2)/timing_$$*.log flow/views.tcl
 
-$(2)/%.sdc: constraints/%.sdc
+$(foreach mode,$(VIEW_MODES),$(2)/$(mode).sdc): $(2)/%.sdc: $(1)/final.def flow/views.tcl $(4) \
+  $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).spef)
+	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=constraints VIEW_MODE=$$* VIEW_SDC=$(dir $(3))$$*.sdc \
+	  VIEW_CORNERS="$(VIEW_CORNERS)" $$(VIEW_SDC_TOOL) -log $(2)/constraints_$$*.log flow/views.tcl
+
+$(2)/sdc_check/%.view: $(foreach mode,$(VIEW_MODES),$(2)/$(mode).sdc) $(1)/final.def flow/views.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).spef)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=check VIEW_CHECK_KIND=view VIEW_CORNER=$$(lastword $$(subst _, ,$$*)) \
+	  VIEW_CHECK_SDC=$(2)/$$(firstword $$(subst _, ,$$*)).sdc VIEW_CHECK_RESULT=$$@ \
+	  $$(VIEW_CHECK_TOOL) flow/views.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+
+$(2)/sdc_check/%.committed: $(4) $(1)/final.def flow/views.tcl $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).spef)
+	@mkdir -p $$(@D)
+	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=check VIEW_CHECK_KIND=committed VIEW_CORNER=$$(lastword $$(subst _, ,$$*)) \
+	  VIEW_CHECK_SDC=$(dir $(3))$$(firstword $$(subst _, ,$$*)).sdc VIEW_CHECK_RESULT=$$@ \
+	  $$(VIEW_CHECK_TOOL) flow/views.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+
+$(2)/sdc_check.rpt: flow/views.tcl $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(2)/sdc_check/$(mode)_$(corner).view $(2)/sdc_check/$(mode)_$(corner).committed))
+	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=compare VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) VIEW_CHECK_REPORT=$$@.tmp $$(VIEW_CHECK_TOOL) flow/views.tcl \
+	  || { cat $$@.tmp 2>/dev/null; exit 1; }
+	mv -f $$@.tmp $$@
 
 $(2)/rsu.gds: $(1)/final.gds
 	@mkdir -p $(2)
@@ -114,7 +147,7 @@ endef
 
 view_files = $(2)/rsu.lef $(2)/rsu.v \
   $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).lib $(2)/rsu_$(corner).spef) \
-  $(patsubst constraints/%,$(2)/%,$(4)) $(2)/rsu.gds
+  $(foreach mode,$(VIEW_MODES),$(2)/$(mode).sdc) $(2)/sdc_check.rpt $(2)/rsu.gds
 
 # A speed grade names its own constraint files.
 VIEW_SDC_FILES ?= $(wildcard constraints/*.sdc)
