@@ -193,11 +193,61 @@ set_driving_cell.
      - Verilog netlist after scan insertion, with the 8 chains stitched
    * - rsu_SS.spef, rsu_TT.spef, rsu_FF.spef
      - parasitics at each corner
-   * - func.sdc, shift.sdc and the files they source
-     - the block's constraints by mode (B0's in b0/)
+   * - func.sdc, shift.sdc
+     - the block's constraints by mode, each standing alone (below)
 
 Timing in the views that passes through the SRAM macros rests on typical-only models derated by 10%, and is an
 estimate. So are the power and IR figures above.
+
+Constraints for the chip
+------------------------
+
+Each configuration hands off two constraint files, func.sdc and shift.sdc, in its views folder. These two are all
+that a chip team reads for the block's constraints. Neither sources another file, and neither needs the sign-off
+tool or any variable of the session that reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Configuration
+     - Views folder
+     - Written from
+   * - A0
+     - build/views
+     - constraints/func.sdc, constraints/shift.sdc
+   * - B0
+     - build/views_b0
+     - constraints/b0/func.sdc, constraints/b0/shift.sdc
+   * - 1.2 GHz grade (rsu_1200)
+     - build/rsu_1200/views
+     - constraints/rsu_1200/func.sdc, constraints/rsu_1200/shift.sdc
+
+Each file holds the mode's committed constraints as the timer reads them on the routed layout after the clock
+tree, written back out by the timer. It keeps the clocks as propagated clocks, the uncertainties, the case analysis
+on scan_en, every exception, the port drive and load, the derates and the transition limits. Times are in ps and
+loads in fF, as the set_units line at its top states.
+
+The committed files count each port budget from the mean clock arrival at the block's registers, which is only
+known once the tree is built. In the views these budgets are already resolved. Every set_input_delay and
+set_output_delay names its clock and a -reference_pin, the clock pin of one register whose arrival lies near the
+mean at SS, TT and FF. A budget therefore counts from that register's arrival at whichever corner the chip times,
+and one file serves every corner. The chip's timer must time the block's own tree, from the netlist and SPEF views,
+for these delays to hold. The register is chosen among those that OpenSTA clocks in the mode, because OpenSTA
+passes no clock through a clock gate whose test enable is held at 1, and a reference pin behind such a gate would
+leave its ports untimed in shift mode.
+
+Sign-off picks the reference register at each corner on its own, while a view names one register for all three.
+A port path starts or ends at its reference pin's late arrival in setup and its early arrival in hold, and these
+differ slightly between two registers near the same mean. The views therefore time port paths a little apart from
+the committed files, by at most 1.7 ps on A0 and 0.9 ps on B0. Paths that no port delay decides time alike.
+
+``make views``, ``make views-b0`` and ``make grade-views`` check both files before the views are complete. A fresh
+openroad session reads the final DEF, one corner's Liberty and the view's SPEF, then the view with Tcl's source
+command disabled, and a second session reads the committed file in the same way. In every mode and at every
+corner, each endpoint of the input, output, crossing, reset and scan_in paths, and the worst setup and hold slack
+of the block, must agree within 0.5 ps beyond the difference of the two reference pins' arrivals. The table of
+results and pins stands in sdc_check.rpt in the views folder.
 
 B0
 --

@@ -171,13 +171,63 @@ proc port_names {patterns} {
   return $names
 }
 
-set die [$block getDieArea]
-place_pin -pin_name $clock_pin -layer $clock_pin_layer \
-  -location [list [snap [expr {[um [$die dx]] / 2.0}] 0.048] [um [$die yMax]]] \
-  -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
-set_io_pin_constraint -pin_names [port_names [lsearch -all -inline -not $pins_north $clock_pin]] \
-  -region top:*
-place_pins -hor_layers $pin_layers_west_east -ver_layers $pin_layers_north \
-  -corner_avoidance 4 -min_distance $pin_spacing
+# Every signal pin of an existing layout, with its layer and shape, read from that layout's DEF.
+proc copy_pins {def} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set in [open $def]
+  set text [read $in]
+  close $in
+  if {![regexp {\nPINS [0-9]+ ;\n(.*?)\nEND PINS} $text -> section]} {
+    error "copy_pins: $def has no PINS section"
+  }
+  set entries {}
+  foreach line [split $section \n] {
+    if {[regexp {^\s+- \S+ \+ NET} $line]} {
+      lappend entries $line
+    } else {
+      lset entries end "[lindex $entries end] $line"
+    }
+  }
+  set copied {}
+  foreach entry $entries {
+    if {![regexp {^\s+- (\S+) \+ NET} $entry -> name] || ![string match {*USE SIGNAL*} $entry]} {
+      continue
+    }
+    set name [string map {\\ {}} $name]
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]
+        || ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+      error "copy_pins: pin $name of $def has no single shape placed north"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "copy_pins: $def has pin $name, which this design lacks"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $pin setPlacementStatus PLACED
+    lappend copied $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      error "copy_pins: [$bterm getName] has no pin in $def"
+    }
+  }
+  puts "copied [llength $copied] pins from $def"
+}
+
+# A grade takes the pins of the part whose place it takes (LAYOUT_PIN_SOURCE).
+if {[info exists ::env(LAYOUT_PIN_SOURCE)] && $::env(LAYOUT_PIN_SOURCE) ne ""} {
+  copy_pins $::env(LAYOUT_PIN_SOURCE)
+} else {
+  set die [$block getDieArea]
+  place_pin -pin_name $clock_pin -layer $clock_pin_layer \
+    -location [list [snap [expr {[um [$die dx]] / 2.0}] 0.048] [um [$die yMax]]] \
+    -force_to_die_boundary
+  set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
+  set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+  set_io_pin_constraint -pin_names [port_names [lsearch -all -inline -not $pins_north $clock_pin]] \
+    -region top:*
+  place_pins -hor_layers $pin_layers_west_east -ver_layers $pin_layers_north \
+    -corner_avoidance 4 -min_distance $pin_spacing
+}
