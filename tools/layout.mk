@@ -56,7 +56,11 @@ $(eval $(call layout_stage,cts,flow/cts.tcl,$(LAYOUT_DIR)/placed.odb $(LAYOUT_CO
 $(eval $(call layout_stage,shift_hold,flow/shift_hold.tcl,$(LAYOUT_DIR)/cts.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/shift_hold.odb $(LAYOUT_DIR)/shift_hold.rpt))
 $(eval $(call layout_stage,global_route,flow/global_route.tcl,$(LAYOUT_DIR)/shift_hold.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/global_route.rpt))
 $(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(LAYOUT_DIR)/global_route.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/detail_route.odb $(LAYOUT_DIR)/detail_route.rpt))
-$(eval $(call layout_stage,final,flow/final.tcl,$(LAYOUT_DIR)/detail_route.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.rpt))
+# A grade mends the last hold ends on the routed database (LAYOUT_FINAL_START=hold_mend).
+LAYOUT_FINAL_START ?= detail_route
+export LAYOUT_FINAL_START
+$(eval $(call layout_stage,hold_mend,flow/hold_mend.tcl,$(LAYOUT_DIR)/detail_route.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/hold_mend.odb $(LAYOUT_DIR)/hold_mend.rpt))
+$(eval $(call layout_stage,final,flow/final.tcl,$(LAYOUT_DIR)/$(LAYOUT_FINAL_START).odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.rpt))
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and merges the cells'
