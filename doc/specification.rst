@@ -891,6 +891,8 @@ called for:
 
 - The core is A0's 762 rows of 4,766 sites and is not sized from the netlist, so the starting utilization
   follows from the grade's netlist.
+- Every signal pin is A0's, copied with its layer and shape from A0's layout, so that the grade drops into
+  A0's place. A project check compares the two abstracts pin by pin.
 - Hold is repaired to 2 ps past the 10 ps uncertainty, and ends that meet that margin get no padding. The
   kit's hold delay cells, which the platform bars for pin access, are opened to hold repair alone.
 - Each port's buffer is held through the repair on routes, which once took one out.
@@ -898,3 +900,5 @@ called for:
   M2 and M3 by 0.40 and 0.30 in place of 0.45 and 0.35. Both cleared the overflow at the inner weight column's
   pin edge and in the band beside it.
 - Detailed routing starts only at zero global-route overflow, in A0 as in the grade.
+- A last stage on the routed database gives each end that is under 3 ps of hold slack on the routed wires
+  one delay cell, where its setup slack allows, and routes the touched nets again.

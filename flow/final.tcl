@@ -4,7 +4,12 @@ source flow/lib/report.tcl
 source flow/rsu/setup.tcl
 source flow/rsu/clock.tcl
 source flow/rsu/route.tcl
-load_stage detail_route
+# The stage that the fill follows: detailed routing, or a grade's hold mend on it.
+set start detail_route
+if {[info exists ::env(LAYOUT_FINAL_START)] && $::env(LAYOUT_FINAL_START) ne ""} {
+  set start $::env(LAYOUT_FINAL_START)
+}
+load_stage $start
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers

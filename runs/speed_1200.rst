@@ -317,6 +317,69 @@ floorplan stage, SLVT 4.40% of the cells, hold buffers 0.91% of the cell area, c
 most 67.7 ps (SS), 59.9 ps (TT) and 58.4 ps (FF) in both modes, all eight chains shifted, and the four-state
 reset run.
 
+Pins
+----
+
+The pin check of the views (make check-pins, checks/compare_pins.py) compared the abstract of the layout
+above with A0's and failed::
+
+    pins: FAIL, 703 differences from the 744 pins and outline of build/views/rsu.lef
+
+The floorplan had placed the pins anew from the grade's netlist, on the same edges and layers but in another
+order. The grade's floorplan now copies every signal pin of A0's grid-stage DEF, layer and shape
+(flow/rsu/floorplan.tcl, copy_pins), and the check passes::
+
+    pins: PASS, 744 pins and the outline of build/rsu_1200/views/rsu.lef equal those of build/views/rsu.lef
+
+With A0's pins the layout changed throughout. Global routing still ended at zero overflow with the settings
+above, and a sign-off run of slack on it gave setup +10.2 ps and::
+
+    fail hold/func/FF: -0.002124 ns (at least 0), u_expander.multiplier.a5_q[0][30]$_DFF_P_/QN to
+      u_weight_store.request_addr[21]$_DFF_P_/SI; 5 of 32591 endpoints miss, by 0.003884 ns in all
+
+Hold on routes
+--------------
+
+The repair aims at 2 ps before the last global route, and the last global route and detailed routing then
+moved the scan hops by up to 3 ps. Raising the margin moved setup as much, because the column inputs are
+both the tightest setup paths and hold paths (their minimum input delay is 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold margin (ps)
+     - Router's estimate, routed: setup SS / hold FF (ps)
+     - Sign-off slack: setup / hold (ps)
+     - Hold buffers
+   * - 2
+     - +14.7 / -1.0
+     - +10.2 / -2.1
+     - 1,641
+   * - 3
+     - +1.2 / -0.1
+     - -5.5 / -1.6
+     - 1,856
+   * - 4
+     - -3.7 / -0.5
+     - not run
+     - 2,117
+   * - 6
+     - -5.4 / +3.6
+     - not run
+     - 2,539
+   * - 8
+     - +0.2 / +3.3
+     - not run
+     - 3,244
+
+So the margin stays at 2 ps, and a stage on the routed database (flow/hold_mend.tcl) mends what the routes
+left: it extracts the routed wires, finds every end under 3 ps of hold slack in either mode at either corner,
+gives each one delay cell (HB1xp67) where its setup slack at SS is at least 50 ps, legalizes the new cells
+with every other cell locked, and routes the touched nets again. The 3 ps cover the router's estimate, which
+read hold on routes about 1 ps more hopefully than sign-off. On the layout with A0's pins it found 24 ends,
+mended all 24 (18 scan hops, 4 column inputs, 2 SRAM data pins) and routed with 0 violations; the routed
+estimate moved to setup +14.7 ps and hold at FF +3.0 ps.
+
 What A0 and B0 kept
 -------------------
 

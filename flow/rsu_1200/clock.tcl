@@ -8,3 +8,11 @@ set hold_margin 2
 # opened to hold repair alone, because one gives the delay of several buffers and the 10 ps
 # rule otherwise adds about 3,000 buffers to A0's, in the channels at the SRAM pins.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# HOLD MEND ON ROUTES
+# The repair before routing left five scan hops from 0.1 to 2.1 ps short of hold once routed.
+# Ends under 3 ps on the routed wires each get one delay cell, which the router's estimate
+# of hold on routes, about 1 ps more hopeful than sign-off's, leaves room for.
+set hold_mend_margin 3               ;# ps
+set hold_mend_cell HB1xp67_ASAP7_75t_R
+set hold_mend_setup_room 50          ;# ps of setup that an end must have to take the cell

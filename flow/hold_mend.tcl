@@ -1,0 +1,127 @@
+source flow/lib/common.tcl
+source flow/lib/clock.tcl
+source flow/lib/report.tcl
+source flow/rsu/setup.tcl
+source flow/rsu/clock.tcl
+source flow/rsu/route.tcl
+set_thread_count $thread_count
+read_timing
+read_db [layout_dir]/detail_route.odb
+set block [ord::get_db_block]
+
+# MODES AND PARASITICS
+# Hold is judged on the routed wires in both modes at both corners, each mode in scenes of
+# its own, with the parasitics read after the constraints as sign-off reads them.
+set ::clock_tree_built 1
+foreach {mode sdc} $modes {
+  read_sdc -mode $mode $sdc
+}
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_mode func
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [layout_dir]/hold_mend.spef
+set scenes {}
+foreach corner $corners {
+  read_spef -corner $corner [layout_dir]/hold_mend.spef
+  read_spef -name shift_$corner [layout_dir]/hold_mend.spef
+  define_scene shift_$corner -mode shift -liberty [liberty_files $corner] -spef shift_$corner
+  lappend scenes func $corner $corner shift $corner shift_$corner
+}
+set_mode func
+
+# ENDS SHORT OF THE MARGIN
+# The repair before routing leaves a few ends under its margin once the wires are routed.
+# Each such register pin gets one delay cell of its own where its setup slack at the slow
+# corner can take the cell's delay. An end that cannot take it is left as it is if it meets
+# hold, and stops the flow if it misses.
+proc end_slacks {kind scene limit {pins {}}} {
+  set options [list -path_delay $kind -scenes $scene -group_path_count 100000 -endpoint_path_count 1 -format end]
+  if {$limit ne ""} {
+    lappend options -slack_max $limit
+  }
+  if {[llength $pins]} {
+    lappend options -to [get_pins $pins]
+  }
+  tee -variable text -quiet [concat report_checks $options]
+  set slacks [dict create]
+  foreach {line pin slack} [regexp -all -inline -line {^(\S+/\S+) .*?(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
+    dict set slacks $pin $slack
+  }
+  return $slacks
+}
+
+set short [dict create]
+foreach {mode corner scene} $scenes {
+  set_mode $mode
+  dict for {pin slack} [end_slacks min $scene $hold_mend_margin] {
+    if {![dict exists $short $pin] || $slack < [dict get $short $pin]} {
+      dict set short $pin $slack
+    }
+  }
+}
+set_mode func
+set setup [end_slacks max $report_corner "" [dict keys $short]]
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] 1
+}
+global_route -start_incremental
+set mended {}
+set left {}
+dict for {pin hold} $short {
+  set room [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : "none"}]
+  if {$room ne "none" && $room < $hold_mend_setup_room} {
+    if {$hold < 0} {
+      error "hold mend: $pin misses hold by $hold ps and has only $room ps of setup"
+    }
+    lappend left "$pin (hold $hold ps, setup $room ps)"
+    continue
+  }
+  insert_buffer -buffer_cell $hold_mend_cell -load_pins [get_pins $pin] -buffer_name $hold_buffer_prefix \
+    -net_name ${hold_buffer_prefix}_net
+  lappend mended "$pin (hold $hold ps, setup $room ps)"
+}
+
+# PLACEMENT AND ROUTES
+# Only the new cells move, and only the nets that reach them are routed again.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+connect_supplies
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+set_thread_count $route_threads
+detailed_route -droute_end_iter $route_end_iteration -output_drc [layout_dir]/hold_mend_drc.rpt -verbose 1
+set_thread_count $thread_count
+
+# RESULT
+save_stage hold_mend
+write_report hold_mend.rpt "ends under $hold_mend_margin ps of hold slack: [dict size $short]
+mended [llength $mended]:
+  [join $mended "\n  "]
+left, for want of setup slack [llength $left]:
+  [join $left "\n  "]"
