@@ -11,8 +11,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 
 # HOLD MEND ON ROUTES
 # The repair before routing left five scan hops from 0.1 to 2.1 ps short of hold once routed.
-# Ends under 3 ps on the routed wires each get one delay cell, which the router's estimate
-# of hold on routes, about 1 ps more hopeful than sign-off's, leaves room for.
+# Ends under 3 ps on the routed wires each get one buffer, which the router's estimate of hold
+# on routes, about 1 ps more hopeful than sign-off's, leaves room for. A delay cell in its
+# place drove two of the new nets past 110 ps.
 set hold_mend_margin 3               ;# ps
-set hold_mend_cell HB1xp67_ASAP7_75t_R
+set hold_mend_cell BUFx2_ASAP7_75t_R
 set hold_mend_setup_room 50          ;# ps of setup that an end must have to take the cell
