@@ -257,3 +257,56 @@ B0 keeps A0's outline, macros, pins, clock tree and logic. Its rules differ in t
 ECO adds hold buffers and resizes drivers (runs/eco_b0.rst), so B0's netlist, SPEF and Liberty differ from
 A0's, and a chip that moves to B0 takes all of its views. The LEF and the supply pins are the same. The port
 budgets, the reset sequence and the scan chains do not change.
+
+1.2 GHz grade
+-------------
+
+The grade (configuration rsu_1200) replaces the 1.0 GHz part on a chip whose pseudo-channels run at 9.6 Gb/s.
+It has A0's outline, LEF pins, supply pins, bump pattern and scan chains, and its protocols are A0's cycle for
+cycle, as the RSU interface specification states for the grade.
+
+- clk runs at 1.2 GHz (833 ps). reg_clk stays at 250 MHz and the tester's shift clock at 100 MHz.
+- The port budgets in ps are A0's (550 ps for col_*, 400 and 450 ps for chal_* and res_*, 1.6 ns for reg_*),
+  counted from the mean clock arrival as in A0. At 833 ps the column inputs keep 253 ps inside the block.
+- The reset minimum of 32 ns and the software rules hold unchanged. The core leaves a reset 1.7 to 4.2 ns
+  after rst_core_n rises.
+- Latencies in cycles are A0's: at most 4P + 14 clk cycles from a challenge to its round's beat, and a chunk
+  every 22,741 cycles on the sustained workload (18.9 us).
+- Its rules are B0's: 10 ps hold uncertainty and 110 ps data transition, in constraints/rsu_1200/. The crossing
+  and reset bounds are 833 ps.
+
+Boundary arcs of the grade's views (make grade-views on the layout of commit 7903ee7) for bit 0 of each bus,
+at the smallest load and slew of the tables, beside A0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc, grade (A0)
+     - SS
+     - TT
+     - FF
+   * - clk to res_data (rising_edge)
+     - 365 (389) ps
+     - 262 (279) ps
+     - 205 (218) ps
+   * - reg_clk to reg_rdata (rising_edge)
+     - 208 (191) ps
+     - 142 (132) ps
+     - 106 (98) ps
+   * - col_data hold after clk (hold_rising)
+     - 129 (152) ps
+     - 109 (126) ps
+     - 97 (111) ps
+   * - chal_data hold after clk (hold_rising)
+     - 125 (141) ps
+     - 106 (116) ps
+     - 95 (103) ps
+
+A sender whose column data changes less than 97 ps after clk at the pin (FF) breaks hold inside the grade.
+
+- Power on the workload was 154 mW at TT (A0 129 mW) in the grade's first whole sign-off (runs/speed_1200.rst),
+  of which 127 mW are the SRAMs at 7.2 mW each as the grade's limits state them, and static IR drop 1.79% on VDD
+  and 1.24% on VSS (limit 3%). Both rest on the typical-only SRAM views and are estimates.
+- The grade's netlist, SPEF and Liberty views differ from A0's and B0's, so a chip that moves to the grade
+  takes all of them from build/rsu_1200/views (make grade-views).
