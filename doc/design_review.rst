@@ -181,3 +181,8 @@ and the revised plan only.
      - No change. Global routing shows no overflow in the ingress band (congestion map in
        runs/a0_closure.rst).
      - global route of each run
+
+The 1.2 GHz speed grade changes no architecture: its RTL, memories, floorplan, grid, pins and clock structure are
+A0's, and only constraints and layout settings differ (RSU specification, 1.2 GHz speed grade). It was therefore
+not reviewed again. Its risks were worked through in its run record instead: the column inputs' 253 ps inside the
+block, the hold of scan hops under the 10 ps rule, and the routing at the inner weight column's pin edge.

@@ -147,6 +147,16 @@ Power-up is a joint reset with the column beat and r_0 held through it. The run 
 first beat was taken. When offered early, the beat and r_0 are taken on edge 5 or 6 after the rise (4.5 or 5.5 ns
 after a core reset, the later edge when the first synchronizer stage resolves late in the probe build).
 
+1.2 GHz grade
+-------------
+
+The grade's sign-off (signoff/rsu_1200.toml) runs the same bench, unchanged, on the same RTL, with clk at
+0.833 ns (+period_ns=0.833 from designs/rsu_1200.json). In its first whole run all eleven runs passed on the
+RTL and on both netlists (gatesim 22 of 22), line and branch coverage were 99.5% and 99.1%, and the mutant draw
+was A0's with the same result: 30 of 30, and 17 of 20 in control logic, with survivors 92, 99 and 105 as in A0.
+The bench's own bounds in ns (reset release, copy window) held at the shorter period. No test was added for the
+grade, since it changes no RTL.
+
 Probe build
 -----------
 
