@@ -55,9 +55,11 @@ grade-check:
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_LAYOUT_DIR)/placed.def -j 4 --out build/signoff/grade_early
 
-# The netlist and its proof, layout to GDS and views, then the command and the own checks,
-# which run even when the command fails.
-grade-signoff: grade-synth grade-equivalence grade-gds grade-views grade-power-sources
+# The netlist and its proof, layout to GDS and views in one second make (so that make -j never
+# runs two of them on one folder), then the command and the own checks, which run even when the
+# command fails.
+grade-signoff: grade-synth grade-equivalence $(GRADE_PIN_SOURCE)
+	$(GRADE_MAKE) gds views $(GRADE_LAYOUT_DIR)/power_sources.toml
 	status=0; signoff run $(GRADE_CONFIG) -j 4 --record --out $(GRADE_SIGNOFF_OUT) || status=$$?; \
 	  $(MAKE) grade-checks || status=1; exit $$status
 
