@@ -77,6 +77,7 @@ GDS_ALLOW_EMPTY := fakeram.*
 # The technology file names its LEFs relative to the DEF's folder.
 define gds_rules
 $(1)/klayout.lyt: $(GDS_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(1)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 	  --lef-files $(GDS_LEFS) --reference-dir $(1)
 
