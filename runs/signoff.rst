@@ -96,3 +96,40 @@ After ``make signoff``, ``signoff run --release`` judged both configurations in 
   faults``. Lock passed, and record compared the 17 figures with runs/signoff.csv (19 of 19 items passed).
 - signoff/rsu_b0.toml, 42 minutes: ``SIGNOFF PASS rsu_b0: 31 passed; not applicable: antenna, levels,
   faults``. Lock, frozen, goals and record passed.
+
+Release 1.1
+-----------
+
+A clean clone of commit b03de20 stood beside the locked limits, with build/ an empty cache folder. ``make -j4
+signoff`` rebuilt A0 from the RTL to GDS and views, signed it off with --record, ran the own checks, then ran
+B0's ECO, views, sign-off and own checks. To fit the session, the last step of the recipe, ``make grade-signoff``
+(the grade's synthesis, proof, layout, views, sign-off with --record and own checks), was started by hand in the
+same clone as soon as A0's own checks had passed, beside B0's step, and the recipe's own call of it was stopped
+once that run had ended. That stopped duplicate printed ``checks: FAIL: check-clock-slew``, because its start
+had emptied the sign-off folder that its checks read. Results (make signoff's A0 and B0 parts took 2 hours 10
+minutes with make -j4, the grade's part 63 minutes)::
+
+    SIGNOFF PASS rsu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    checks: PASS
+    SIGNOFF PASS rsu_b0: 30 passed; not applicable: antenna, levels, faults, record
+    checks: PASS
+    SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    checks: PASS
+
+Lock passed in all three. A0's synthesized netlist and routed DEF, and B0's routed DEF, equal release 1.0's
+byte for byte::
+
+    1a6c4c1ab4f7ec9fd596dd61e061d8cdf250e82a5d2ef7644802d0939cd8fd4e  build/synth/rsu.v
+    856788b735b36b516bedbff75ebdbf4cc002fd52aaa96e78426a4567991f8203  build/layout/final.def
+    2272a357d0f9d7b745b68915e27150d107f9a81aa6920ac85ebe9af64660f167  build/eco/final.def
+
+and A0's and B0's recorded figures came out as in runs/signoff.csv. The grade's DEF
+(53cb3e87555fd5508d94bbd44f3e9b1b786e8b060bd4b8a0a63999ff96630a64) equals that of the working build from which
+its run record was written. Grade figures::
+
+    setup_slack_ns=0.010182 hold_slack_ns=0.000726 (FF) power_mw=154.44 cell_area_um2=14871
+    wire_length_um=963749 synth_cells=72246 bench_chunk_cycles=22741 bench_round_overhead_cycles=9
+
+The grade's own checks: utilization 56.46%, SLVT 7.66% of the cells, hold buffers 0.81% of the cell area
+(1,665 cells), clock slew at every tree pin at most 86.0 ps (SS), 71.7 ps (TT) and 66.6 ps (FF) in both modes,
+all eight chains shifted, the four-state reset run, and its 744 LEF pins and outline equal to A0's.
