@@ -380,6 +380,48 @@ read hold on routes about 1 ps more hopefully than sign-off. On the layout with 
 mended all 24 (18 scan hops, 4 column inputs, 2 SRAM data pins) and routed with 0 violations; the routed
 estimate moved to setup +14.7 ps and hold at FF +3.0 ps.
 
+Release layout
+--------------
+
+The layout of release 1.1 (A0's pins, the hold mend with BUFx2 after a delay cell had driven two new nets to
+118.6 ps) was judged by a sign-off run of slack and electrical, and then whole in the release run
+(runs/signoff.rst, release 1.1), both on the DEF with sha256 53cb3e87.... Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - func
+     - +10.2 / +87.8 / +121.9
+     - +13.9 / +7.5 / +0.7
+   * - shift
+     - +641.7 / +706.6 / +740.8
+     - +13.9 / +7.5 / +0.7
+
+The five worst setup paths (timing/func/SS/setup.rpt), slack in ns::
+
+    col_data[18]  -> u_packer.u_ingress.skid_data[18]   0.0102
+    col_data[48]  -> u_packer.u_ingress.out_data[48]    0.0102
+    col_data[194] -> u_packer.u_ingress.out_data[194]   0.0130
+    col_data[164] -> u_packer.u_ingress.out_data[164]   0.0167
+    col_data[7]   -> u_packer.u_ingress.out_data[7]     0.0169
+
+The column inputs' port budget limits them, as before.
+
+The five worst hold paths (timing/func/FF/hold.rpt, the same in shift), slack in ns::
+
+    u_expander.multiplier.p3_q[13][4] -> u_sumcheck.slot[0] (SI)                 0.0007
+    u_expander.multiplier.p3_q[4][1]  -> u_weight_store.request_addr[13] (SI)    0.0010
+    u_expander.multiplier.p3_q[0][4]  -> u_challenge_port.port_count[3] (SI)     0.0018
+    u_expander.multiplier.p3_q[14][0] -> u_weight_store.request_addr[0] (SI)     0.0018
+    u_expander.multiplier.p3_q[5][2]  -> u_weight_store.request_addr[5] (SI)     0.0020
+
+All are scan hops out of the expander multiplier's gated middle stage into flops on the ungated tree, limited
+by the skew between the two branches and the 10 ps uncertainty. The mend left them between 3 and 5 ps by the
+router's estimate, which reads these hops about 2 ps more hopefully than sign-off.
+
 What A0 and B0 kept
 -------------------
 

@@ -19,38 +19,42 @@ Release 1.1 adds the 1.2 GHz speed grade (configuration rsu_1200, runs/speed_120
 outline, pins and port budgets, with clk at 833 ps and signed off at B0's rules. A0 and B0 are rebuilt
 unchanged: A0's synthesized netlist and routed DEF equal release 1.0's byte for byte.
 
-The grade's figures below come from its first whole sign-off, on the layout of commit 5622704
-(runs/speed_1200.rst): every check passed but rebuilt and record, which failed for that run's missing
-feed-point file and first recording. The A0 and B0 figures are release 1.0's (commit 24ea098), which the
-byte-identical rebuild of A0 repeats. `make signoff` and `signoff run --release` from a clean checkout of
-release 1.1 have not run yet, so release 1.1 is not signed off.
+Its figures come from one `make -j4 signoff` from a clean checkout of commit b03de20 with build/ empty, in
+which the grade's step ran beside B0's (runs/signoff.rst, release 1.1), followed by `signoff run --release` on
+the three configurations in that clone (below).
+
+- A0, signoff/rsu.toml: `make signoff` SIGNOFF PASS (29 passed), own checks PASS.
+- B0, signoff/rsu_b0.toml: `make signoff` SIGNOFF PASS (30 passed), own checks PASS.
+- 1.2 GHz grade, signoff/rsu_1200.toml: SIGNOFF PASS (29 passed), own checks PASS.
+
+RELEASE_LINES
 
 ## Targets and results
 
 Figures that rest on the typical-only SRAM views (timing through the memories, power, IR drop) are
 estimates. "sign-off" is the run named above, "own" a script of make checks, make checks-b0 or make
-grade-checks. A0 and B0 figures are release 1.0's, which the byte-identical rebuild repeats.
+grade-checks. A0's and B0's figures are those of release 1.0, which the byte-identical rebuild repeated.
 
 | Target | Limit | A0 | B0 | 1.2 GHz grade | Run |
 |---|---|---|---|---|---|
 | clk period | 1.0 ns; grade 0.833 ns | 1.0 ns | 1.0 ns | 0.833 ns | sign-off |
 | subfield multipliers N | 32 to 128, nearest 50,000 cells | 32 | 32 | 32 | size trials |
 | synthesized cells | about 50,000 planned | 71,967 (planned size corrected) | 71,967 | 72,246 (high effort) | sign-off |
-| routed standard cells | | 95,146 (taps and fill aside) | 95,932 | 99,478 | sign-off |
+| routed standard cells | | 95,146 (taps and fill aside) | 95,932 | 98,621 | sign-off |
 | starting utilization | 56% | 56.02% | same outline | 56.46% in A0's outline | own |
 | outline | 1.25:1, fixed at RTL freeze | die 262.764 x 210.060 um (55,196 um2) | same | same | sign-off |
-| setup at SS, func and shift | >= 0, 30 ps uncertainty, 5% OCV | +37.1 ps, +789 ps | +37.1 ps, +789 ps | +11.3 ps, +640.6 ps | sign-off |
+| setup at SS, func and shift | >= 0, 30 ps uncertainty, 5% OCV | +37.1 ps, +789 ps | +37.1 ps, +789 ps | +10.2 ps, +641.7 ps | sign-off |
 | hold uncertainty | 5 ps A0, 10 ps B0 and grade | 5 ps | 10 ps | 10 ps | sign-off |
-| hold at SS, TT, FF, func | >= 0 | +21.4, +14.1, +9.7 ps | +22.9, +9.1, +4.7 ps | +10.9, +5.9, +0.1 ps | sign-off |
-| hold at SS, TT, FF, shift | >= 0 | +9.7, +6.8, +0.5 ps | +22.9, +9.1, +4.7 ps | +10.9, +5.9, +0.1 ps | sign-off |
-| data slew, worst at SS | 150 ps A0, 110 ps B0 and grade | 111.4 ps | 104.4 ps | 90.8 ps | sign-off |
-| clock slew at every tree pin, SS / TT / FF, both modes | 100 ps | 66.2 / 55.6 / 53.3 ps | same | 67.7 / 59.9 / 58.4 ps | own |
+| hold at SS, TT, FF, func | >= 0 | +21.4, +14.1, +9.7 ps | +22.9, +9.1, +4.7 ps | +13.9, +7.5, +0.7 ps | sign-off |
+| hold at SS, TT, FF, shift | >= 0 | +9.7, +6.8, +0.5 ps | +22.9, +9.1, +4.7 ps | +13.9, +7.5, +0.7 ps | sign-off |
+| data slew, worst at SS | 150 ps A0, 110 ps B0 and grade | 111.4 ps | 104.4 ps | 95.1 ps | sign-off |
+| clock slew at every tree pin, SS / TT / FF, both modes | 100 ps | 66.2 / 55.6 / 53.3 ps | same | 86.0 / 71.7 / 66.6 ps | own |
 | clock-pin slew at TT | 60 ps | 46.6 ps | 46.6 ps | 37.3 ps | sign-off |
 | clock skew, port skew | port skew as sign-off gives it: 30 ps at 1.0 GHz, 41.65 ps at 833 ps | 24.9, 9.6 ps | 24.9, 9.6 ps | 39.7, 22.3 ps | sign-off |
 | static IR drop | 3% per rail; SRAMs at 6 mW, grade 7.2 mW | 1.48% | 1.48% | 1.79% | sign-off, estimate |
-| power on the workload | | 128.6 mW | 128.7 mW | 154.3 mW | sign-off, estimate |
-| SLVT share | at most 28% of cells | 1.64% | 1.63% | 4.40% | own |
-| hold buffers | under 8% of cell area | 2.51% (4,383 cells) | 2.92% (5,162 cells) | 0.91% (1,903 cells) | own |
+| power on the workload | | 128.6 mW | 128.7 mW | 154.4 mW | sign-off, estimate |
+| SLVT share | at most 28% of cells | 1.64% | 1.63% | 7.66% | own |
+| hold buffers | under 8% of cell area | 2.51% (4,383 cells) | 2.92% (5,162 cells) | 0.81% (1,665 cells, 24 of them the mend on routes) | own |
 | cells moved by the ECO | at most 3% (2,854) | | 1 | | sign-off frozen, own |
 | frozen clock tree, pins, outline, logic | unchanged | | unchanged | | sign-off frozen |
 | global-route overflow | 0 | 0 (final table) | ECO reroute only | 0 (final table) | flow, speed_1200 |
@@ -60,6 +64,7 @@ grade-checks. A0 and B0 figures are release 1.0's, which the byte-identical rebu
 | line and branch coverage | 90% | 99.5%, 99.1% | same | 99.5%, 99.1% | sign-off |
 | mutants, control mutants | 85%, 70% | 30 of 30, 17 of 20 | same | 30 of 30, 17 of 20 | sign-off |
 | scan chains | 8, every flop | 7 x 2,148 or 2,149 clk flops, 123 reg_clk flops, all shifted | all shifted | all shifted | own |
+| LEF pins and outline against A0's | the same | | the same | the same (744 pins) | own |
 
 ## Status
 
@@ -79,13 +84,16 @@ Closed:
 - 1.2 GHz grade (runs/speed_1200.rst): the release RTL's unit paths at 833 ps, which called for no new
   register stage (round overhead 9, chunk 6,357 cycles beyond the array passes, as in A0); constraints
   that differ from A0's in the period, hold uncertainty, data transition and crossing bounds; layout
-  settings that keep A0's outline and pins, hold repair to a stated 2 ps margin with no padding of ends
-  that meet it (1,903 hold buffers), and global routing at zero overflow before detailed routing.
+  settings that keep A0's outline and take A0's pins (a pin check holds the grade's LEF to A0's), hold
+  repair to a stated 2 ps margin with no padding of ends that meet it, a mend of the ends that the routes
+  left under 3 ps (1,665 hold buffers in all), and global routing at zero overflow before detailed
+  routing; standalone SDC views for every configuration, each timed against its committed file.
 - Global routing. The flow reads the router's final congestion table and stops before detailed
   routing at any overflow. A0's global route, read that way, ends at 0; the one track of release 1.0's
   notes was the overflow line of the pass before the last (runs/a0_closure.rst, correction).
 - CI runs A0's and the grade's function checks, synthesis and placement with their proofs, the
-  floorplan checks and the early sign-off (17 minutes on a clean clone of commit 2110702).
+  floorplan checks and the early sign-off (`.ci/run` with an empty HOME passed in 20 minutes on a clean
+  clone of commit b5bf564; later commits change the grade's sign-off step, the GDS rule and records).
 
 Open:
 - Mutant 92 (a reset value one cycle early) survives: no port test can see it. Mutants 99 (the
@@ -99,10 +107,10 @@ Open:
 - The ECO's hold repair pads ends that meet hold narrowly, so it adds more buffers than the one
   failing end needs (779, 0.4% of the cell area). B0 is frozen, so its ECO is unchanged; the grade's
   repair pads none.
-- The grade's hold slack at FF is +0.1 ps, on scan hops between gated branches of the tree, under
-  its own 2 ps margin: the repair left a few ends short of the margin, and they meet the rule.
-- The grade's setup margin is 11.3 ps, on the column inputs, whose 550 ps budget outside the block
-  leaves 253 ps at 833 ps.
+- The grade's hold slack at FF is +0.7 ps after the mend on routes, which aimed at 3 ps by the router's
+  estimate; sign-off reads hold on these scan hops about 2 ps less hopefully than the router does.
+- The grade's setup margin is 10.2 ps, on the column inputs, whose 550 ps budget outside the block
+  leaves 253 ps at 833 ps. Raising the hold margin costs setup on the same inputs (runs/speed_1200.rst).
 
 ## Use
 
