@@ -419,8 +419,8 @@ The five worst hold paths (timing/func/FF/hold.rpt, the same in shift), slack in
     u_expander.multiplier.p3_q[5][2]  -> u_weight_store.request_addr[5] (SI)     0.0020
 
 All are scan hops out of the expander multiplier's gated middle stage into flops on the ungated tree, limited
-by the skew between the two branches and the 10 ps uncertainty. The mend left them between 3 and 5 ps by the
-router's estimate, which reads these hops about 2 ps more hopefully than sign-off.
+by the skew between the two branches and the 10 ps uncertainty. The mend left them at 3 ps or more by the router's
+estimate, which reads these hops about 2 ps more hopefully than sign-off.
 
 What A0 and B0 kept
 -------------------

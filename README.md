@@ -27,7 +27,8 @@ the three configurations in that clone (below).
 - B0, signoff/rsu_b0.toml: `make signoff` SIGNOFF PASS (30 passed), own checks PASS.
 - 1.2 GHz grade, signoff/rsu_1200.toml: SIGNOFF PASS (29 passed), own checks PASS.
 
-RELEASE_LINES
+`signoff run --release` on the three configurations had not ended when this README was written, so release 1.1
+is signed off by `make signoff` but has not passed the release bars.
 
 ## Targets and results
 
