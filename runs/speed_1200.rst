@@ -383,6 +383,11 @@ estimate moved to setup +14.7 ps and hold at FF +3.0 ps.
 Release layout
 --------------
 
+.. image:: ../doc/images/rsu_1200_units.png
+
+The routed grade, cells coloured by unit (make grade-layout-unit-picture on build/rsu_1200/layout/final.def):
+A0's columns and pins, with the channel between the weight columns left sparse by its density cap.
+
 The layout of release 1.1 (A0's pins, the hold mend with BUFx2 after a delay cell had driven two new nets to
 118.6 ps) was judged by a sign-off run of slack and electrical, and then whole in the release run
 (runs/signoff.rst, release 1.1), both on the DEF with sha256 53cb3e87.... Slack in ps:
