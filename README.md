@@ -17,7 +17,8 @@ the port registers at the west and east pins, and the register, scan and clock p
 
 Release 1.1 adds the 1.2 GHz speed grade (configuration rsu_1200, runs/speed_1200.rst): the same RTL,
 outline, pins and port budgets, with clk at 833 ps and signed off at B0's rules. A0 and B0 are rebuilt
-unchanged: A0's synthesized netlist and routed DEF equal release 1.0's byte for byte.
+unchanged: A0's synthesized netlist and routed DEF, and B0's routed DEF, equal release 1.0's byte for byte.
+Later commits change only records and this README.
 
 Its figures come from one `make -j4 signoff` from a clean checkout of commit b03de20 with build/ empty, in
 which the grade's step ran beside B0's (runs/signoff.rst, release 1.1), followed by `signoff run --release` on
@@ -27,8 +28,12 @@ the three configurations in that clone (below).
 - B0, signoff/rsu_b0.toml: `make signoff` SIGNOFF PASS (30 passed), own checks PASS.
 - 1.2 GHz grade, signoff/rsu_1200.toml: SIGNOFF PASS (29 passed), own checks PASS.
 
-`signoff run --release` on the three configurations had not ended when this README was written, so release 1.1
-is signed off by `make signoff` but has not passed the release bars.
+`signoff run --release` in that clone, beside the locked limits, one or two runs at a time:
+
+- signoff/rsu_1200.toml: SIGNOFF PASS (30 passed; lock, record and goals judged), 46 minutes.
+- signoff/rsu.toml: SIGNOFF PASS (30 passed), 46 minutes, beside the grade's.
+- signoff/rsu_b0.toml: run after A0's; it had not ended when this README was written, so B0 has not passed
+  the release bars in release 1.1 (it did in release 1.0, on the same DEF byte for byte).
 
 ## Targets and results
 
@@ -50,9 +55,9 @@ grade-checks. A0's and B0's figures are those of release 1.0, which the byte-ide
 | hold at SS, TT, FF, shift | >= 0 | +9.7, +6.8, +0.5 ps | +22.9, +9.1, +4.7 ps | +13.9, +7.5, +0.7 ps | sign-off |
 | data slew, worst at SS | 150 ps A0, 110 ps B0 and grade | 111.4 ps | 104.4 ps | 95.1 ps | sign-off |
 | clock slew at every tree pin, SS / TT / FF, both modes | 100 ps | 66.2 / 55.6 / 53.3 ps | same | 86.0 / 71.7 / 66.6 ps | own |
-| clock-pin slew at TT | 60 ps | 46.6 ps | 46.6 ps | 37.3 ps | sign-off |
-| clock skew, port skew | port skew as sign-off gives it: 30 ps at 1.0 GHz, 41.65 ps at 833 ps | 24.9, 9.6 ps | 24.9, 9.6 ps | 39.7, 22.3 ps | sign-off |
-| static IR drop | 3% per rail; SRAMs at 6 mW, grade 7.2 mW | 1.48% | 1.48% | 1.79% | sign-off, estimate |
+| clock-pin slew at TT | 60 ps | 46.6 ps | 46.6 ps | 43.3 ps | sign-off |
+| clock skew, port skew | port skew as sign-off gives it: 30 ps at 1.0 GHz, 41.65 ps at 833 ps | 24.9, 9.6 ps | 24.9, 9.6 ps | 27.7, 12.1 ps | sign-off |
+| static IR drop | 3% per rail; SRAMs at 6 mW, grade 7.2 mW | 1.48% | 1.48% | 1.79% (VDD), 1.24% (VSS) | sign-off, estimate |
 | power on the workload | | 128.6 mW | 128.7 mW | 154.4 mW | sign-off, estimate |
 | SLVT share | at most 28% of cells | 1.64% | 1.63% | 7.66% | own |
 | hold buffers | under 8% of cell area | 2.51% (4,383 cells) | 2.92% (5,162 cells) | 0.81% (1,665 cells, 24 of them the mend on routes) | own |
