@@ -133,3 +133,11 @@ its run record was written. Grade figures::
 The grade's own checks: utilization 56.46%, SLVT 7.66% of the cells, hold buffers 0.81% of the cell area
 (1,665 cells), clock slew at every tree pin at most 86.0 ps (SS), 71.7 ps (TT) and 66.6 ps (FF) in both modes,
 all eight chains shifted, the four-state reset run, and its 744 LEF pins and outline equal to A0's.
+
+Then ``signoff run --release`` judged the configurations in the same clone, the grade's and A0's side by side
+and B0's after A0's:
+
+- signoff/rsu_1200.toml, 45 minutes: ``SIGNOFF PASS rsu_1200: 30 passed; not applicable: frozen, antenna,
+  levels, faults``. Lock, goals and record passed (the 17 recorded figures within their bands).
+- signoff/rsu.toml, 46 minutes: ``SIGNOFF PASS rsu: 30 passed; not applicable: frozen, antenna, levels,
+  faults``.
