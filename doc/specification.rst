@@ -842,8 +842,9 @@ Pipeline
 We synthesized and placed the release RTL under the grade's constraints and read the worst endpoints of every
 unit before changing anything. At the default effort the placed design missed by 75 ps (9% of the period), on
 two single endpoints of the GF(2^128) multipliers' middle stage, whose next endpoints met with 16 ps
-(sumcheck) and missed by 2 ps (expander). At high effort it missed by 43 ps (5.1%), and after the tree and the
-repair on routes every unit met 833 ps with the release pipeline. No register stage was therefore added. The
+(sumcheck) and missed by 2 ps (expander). At high effort it missed by 43 ps (5.1%), and the release layout
+(A0's pins, the grade's placement settings) by 26 ps (3.2%). After the tree and the repair on routes every
+unit met 833 ps with the release pipeline. No register stage was therefore added. The
 grade's latencies in cycles are A0's, so the round overhead stays at 9 cycles (limit 14) and the chunk at
 22,741 cycles, 6,357 beyond the two array passes (limit 8,192). A chunk then takes 18.9 us in place of 22.7 us.
 The run record of the grade lists the paths and what limits each.

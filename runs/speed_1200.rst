@@ -389,7 +389,7 @@ The routed grade, cells coloured by unit (make grade-layout-unit-picture on buil
 A0's columns and pins, with the channel between the weight columns left sparse by its density cap.
 
 The layout of release 1.1 (A0's pins, the hold mend with BUFx2 after a delay cell had driven two new nets to
-118.6 ps) was judged by a sign-off run of slack and electrical, and then whole in the release run
+118.6 ps) placed at -26.4 ps of setup at SS (3.2% of the period, before timing repair) and was judged by a sign-off run of slack and electrical, and then whole in the release run
 (runs/signoff.rst, release 1.1), both on the DEF with sha256 53cb3e87.... Slack in ps:
 
 .. list-table::

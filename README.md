@@ -18,7 +18,7 @@ the port registers at the west and east pins, and the register, scan and clock p
 Release 1.1 adds the 1.2 GHz speed grade (configuration rsu_1200, runs/speed_1200.rst): the same RTL,
 outline, pins and port budgets, with clk at 833 ps and signed off at B0's rules. A0 and B0 are rebuilt
 unchanged: A0's synthesized netlist and routed DEF, and B0's routed DEF, equal release 1.0's byte for byte.
-Later commits change only run records, the grade's picture and this README.
+Later commits change only run records, document text, the grade's picture and this README.
 
 Its figures come from one `make -j4 signoff` from a clean checkout of commit b03de20 with build/ empty, in
 which the grade's step ran beside B0's (runs/signoff.rst, release 1.1), followed by `signoff run --release` on
