@@ -117,6 +117,11 @@ Open:
   estimate; sign-off reads hold on these scan hops about 2 ps less hopefully than the router does.
 - The grade's setup margin is 10.2 ps, on the column inputs, whose 550 ps budget outside the block
   leaves 253 ps at 833 ps. Raising the hold margin costs setup on the same inputs (runs/speed_1200.rst).
+- The standalone SDC views count each port budget from one reference register near the mean clock arrival
+  at SS, TT and FF, so their port timing lies up to 1.7 ps (A0), 0.8 ps (B0) and 2.2 ps (grade) from the
+  committed constraints' (doc/integration.rst).
+- In the release run the grade's step of `make signoff` was started by hand beside B0's, to fit the
+  session, and the recipe's own call of it was stopped (runs/signoff.rst, release 1.1).
 
 ## Use
 
