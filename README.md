@@ -98,8 +98,8 @@ Closed:
   routing at any overflow. A0's global route, read that way, ends at 0; the one track of release 1.0's
   notes was the overflow line of the pass before the last (runs/a0_closure.rst, correction).
 - CI runs A0's and the grade's function checks, synthesis and placement with their proofs, the
-  floorplan checks and the early sign-off (`.ci/run` with an empty HOME passed in 20 minutes on a clean
-  clone of commit b5bf564; later commits change the grade's sign-off step, the GDS rule and records).
+  floorplan checks and the early sign-off (`.ci/run` with an empty HOME passed in 18 minutes on a clean
+  clone of commit d25ae2a; later commits change documents only).
 
 Open:
 - Mutant 92 (a reset value one cycle early) survives: no port test can see it. Mutants 99 (the
