@@ -141,3 +141,5 @@ and B0's after A0's:
   levels, faults``. Lock, goals and record passed (the 17 recorded figures within their bands).
 - signoff/rsu.toml, 46 minutes: ``SIGNOFF PASS rsu: 30 passed; not applicable: frozen, antenna, levels,
   faults``.
+- signoff/rsu_b0.toml, after A0's: ``SIGNOFF PASS rsu_b0: 31 passed; not applicable: antenna, levels,
+  faults``. Lock, frozen, goals and record passed.

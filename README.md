@@ -32,8 +32,9 @@ the three configurations in that clone (below).
 
 - signoff/rsu_1200.toml: SIGNOFF PASS (30 passed; lock, record and goals judged), 46 minutes.
 - signoff/rsu.toml: SIGNOFF PASS (30 passed), 46 minutes, beside the grade's.
-- signoff/rsu_b0.toml: run after A0's; it had not ended when this README was written, so B0 has not passed
-  the release bars in release 1.1 (it did in release 1.0, on the same DEF byte for byte).
+- signoff/rsu_b0.toml: SIGNOFF PASS (31 passed; lock, frozen, goals and record judged), after A0's.
+
+All three configurations are signed off at their own targets, and no row stands in signoff/pending.
 
 ## Targets and results
 
