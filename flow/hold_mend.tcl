@@ -32,7 +32,7 @@ set_mode func
 
 # ENDS SHORT OF THE MARGIN
 # The repair before routing leaves a few ends under its margin once the wires are routed.
-# Each such register pin gets one delay cell of its own where its setup slack at the slow
+# Each such register pin gets one cell of its own where its setup slack at the slow
 # corner can take the cell's delay. An end that cannot take it is left as it is if it meets
 # hold, and stops the flow if it misses.
 proc end_slacks {kind scene limit {pins {}}} {
@@ -51,12 +51,64 @@ proc end_slacks {kind scene limit {pins {}}} {
   return $slacks
 }
 
+# An end whose hold path starts at an input port keeps the port margin: its hold is the port's
+# minimum input delay, which the chip's timing of the sender decides, and it is the column
+# inputs' setup that a buffer there would spend. An end launched inside the block gets the
+# register margin, which keeps room for timing of the whole chip. Of each end under the larger
+# margin, the paths from different start pins are read, worst first; where every path read
+# starts at a port, the last one's slack stands for the paths inside the block.
+proc launch_slacks {scene pins paths} {
+  set slacks [dict create]
+  foreach pin $pins {
+    dict set slacks $pin [dict create port "" inside "" count 0 last ""]
+  }
+  set path_ends [find_timing_paths -path_delay min -scenes $scene -to [get_pins $pins] \
+    -group_path_count 10000000 -endpoint_path_count $paths -unique_paths_to_endpoint]
+  foreach path_end $path_ends {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    if {![dict exists $slacks $pin]} {
+      error "hold mend: a path ends at $pin, which was not asked for"
+    }
+    set slack [get_property $path_end slack]
+    set kind [expr {[[get_property $path_end startpoint] is_top_level_port] ? "port" : "inside"}]
+    set entry [dict get $slacks $pin]
+    set worst [dict get $entry $kind]
+    if {$worst eq "" || $slack < $worst} {
+      dict set entry $kind $slack
+    }
+    dict incr entry count
+    dict set entry last $slack
+    dict set slacks $pin $entry
+  }
+  dict for {pin entry} $slacks {
+    if {[dict get $entry count] == 0} {
+      error "hold mend: no hold path read at $pin"
+    }
+    if {[dict get $entry inside] eq "" && [dict get $entry count] >= $paths} {
+      dict set entry inside [dict get $entry last]
+      dict set slacks $pin $entry
+    }
+  }
+  return $slacks
+}
+
 set short [dict create]
+set wide_margin [expr {max($hold_mend_margin, $hold_mend_register_margin)}]
 foreach {mode corner scene} $scenes {
   set_mode $mode
-  dict for {pin slack} [end_slacks min $scene $hold_mend_margin] {
-    if {![dict exists $short $pin] || $slack < [dict get $short $pin]} {
-      dict set short $pin $slack
+  set candidates [dict keys [end_slacks min $scene $wide_margin]]
+  if {![llength $candidates]} {
+    continue
+  }
+  dict for {pin entry} [launch_slacks $scene $candidates $hold_mend_paths] {
+    foreach {kind margin} [list port $hold_mend_margin inside $hold_mend_register_margin] {
+      set slack [dict get $entry $kind]
+      if {$slack eq "" || $slack >= $margin} {
+        continue
+      }
+      if {![dict exists $short $pin] || $slack < [lindex [dict get $short $pin] 0]} {
+        dict set short $pin [list $slack $kind]
+      }
     }
   }
 }
@@ -70,18 +122,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set mended {}
 set left {}
-dict for {pin hold} $short {
+dict for {pin found} $short {
+  lassign $found hold kind
   set room [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : "none"}]
   if {$room ne "none" && $room < $hold_mend_setup_room} {
     if {$hold < 0} {
       error "hold mend: $pin misses hold by $hold ps and has only $room ps of setup"
     }
-    lappend left "$pin (hold $hold ps, setup $room ps)"
+    lappend left "$pin (hold $hold ps from $kind, setup $room ps)"
     continue
   }
   insert_buffer -buffer_cell $hold_mend_cell -load_pins [get_pins $pin] -buffer_name $hold_buffer_prefix \
     -net_name ${hold_buffer_prefix}_net
-  lappend mended "$pin (hold $hold ps, setup $room ps)"
+  lappend mended "$pin (hold $hold ps from $kind, setup $room ps)"
 }
 
 # PLACEMENT AND ROUTES
@@ -120,7 +173,7 @@ set_thread_count $thread_count
 
 # RESULT
 save_stage hold_mend
-write_report hold_mend.rpt "ends under $hold_mend_margin ps of hold slack: [dict size $short]
+write_report hold_mend.rpt "ends under $hold_mend_margin ps of hold slack from a port or $hold_mend_register_margin ps from inside the block: [dict size $short]
 mended [llength $mended]:
   [join $mended "\n  "]
 left, for want of setup slack [llength $left]:

@@ -10,13 +10,16 @@ set hold_margin 2
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # HOLD MEND ON ROUTES
-# The repair before routing left scan hops a few ps short of hold once routed. Ends under
-# 10 ps on the routed wires each get one buffer where their setup can take it. The router's
-# estimate of hold on routes reads scan hops 2 to 3 ps more hopefully than sign-off, so 10 ps
-# here left +7.1 ps at FF in sign-off (3 ps left +0.7 ps, 8 ps +5.4 ps). The block keeps that
-# room because timing of the whole chip, with the block's netlist and parasitics in it, can
-# read hold inside a block 4 to 6 ps worse than the block's own run. A delay cell in the
-# buffer's place drove two of the new nets past 110 ps.
-set hold_mend_margin 10              ;# ps
+# The repair before routing left scan hops a few ps short of hold once routed. Each end short
+# of its margin on the routed wires gets one buffer where its setup can take it. An end
+# launched inside the block has a margin of 10 ps: the router's estimate reads scan hops 2 to
+# 3 ps more hopefully than sign-off, and the block keeps room for timing of the whole chip
+# with its netlist and parasitics, which can read hold inside a block several ps worse than
+# the block's own run. An end whose hold path starts at an input port keeps 3 ps: the port's
+# minimum input delay decides its hold, and a buffer there spends the column inputs' setup.
+# A delay cell in the buffer's place drove two of the new nets past 110 ps.
+set hold_mend_margin 3               ;# ps, ends whose hold path starts at an input port
+set hold_mend_register_margin 10     ;# ps, ends launched inside the block
+set hold_mend_paths 20               ;# paths from different start pins read at each end
 set hold_mend_cell BUFx2_ASAP7_75t_R
 set hold_mend_setup_room 50          ;# ps of setup that an end must have to take the cell
