@@ -72,6 +72,14 @@ signoff-b0: eco views-b0
 # netlist, the floorplan check and the early sign-off on the placed DEF, for A0 and for the grade.
 ci: check synth equivalence place equivalence-placed layout-check early grade-ci
 
+# BOUNDARY ARCS
+# The hold and clock-to-output arcs of each revision's Liberty views, worst bit of each bus, for the
+# integration notes. It reads views that make signoff has built and fails where one is missing.
+VIEW_ARC_FOLDERS := build/views build/views_b0 build/rsu_1200/views
+.PHONY: view-arcs
+view-arcs:
+	@for folder in $(VIEW_ARC_FOLDERS); do echo "$$folder"; python3 checks/view_arcs.py $$folder || exit 1; done
+
 .PHONY: clean
 clean:
 	rm -rf $(SYNTH_DIR) build/signoff
