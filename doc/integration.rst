@@ -109,39 +109,80 @@ clock at the block's registers:
      - 1.6 ns
      - the tester's 100 MHz clock on both pins
 
-The Liberty views give the same boundary from the clock pins, with the tree's insertion inside. Figures of the
-A0 views for bit 0 of each bus, at the smallest load and slew of the tables:
+The Liberty views give the same boundary from the clock pins, with the tree's insertion inside. The figures
+below are, for each bus, the worst bit at the smallest slew and load of the tables: for an input the larger of
+the rising- and falling-data hold constraints, for an output the earliest and the latest clock-to-output of its
+bits and edges (make view-arcs, checks/view_arcs.py, on the views of release 1.1's build; B0 in brackets where
+it differs from A0):
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Arc
+   * - Arc, A0 (B0)
      - SS
      - TT
      - FF
-   * - clk to res_data (rising_edge)
-     - 389 ps
-     - 279 ps
-     - 218 ps
-   * - reg_clk to reg_rdata (rising_edge)
-     - 191 ps
-     - 132 ps
-     - 98 ps
-   * - col_data hold after clk (hold_rising)
-     - 152 ps
-     - 126 ps
-     - 111 ps
-   * - chal_data hold after clk (hold_rising)
-     - 141 ps
-     - 116 ps
-     - 103 ps
+   * - col_data hold after clk
+     - 172.6 (157.4) ps
+     - 142.3 (134.0) ps
+     - 125.1 (120.2) ps
+   * - col_valid and col_last hold after clk
+     - 168.2 (168.1) ps
+     - 135.4 (133.5) ps
+     - 121.3 (115.0) ps
+   * - chal_data hold after clk
+     - 186.2 (186.0) ps
+     - 148.0 ps
+     - 128.5 (127.1) ps
+   * - chal_valid hold after clk
+     - 142.6 (142.3) ps
+     - 115.8 (115.6) ps
+     - 102.8 (102.7) ps
+   * - res_ready hold after clk
+     - 183.0 (158.1) ps
+     - 144.3 (128.2) ps
+     - 123.3 (111.9) ps
+   * - reg_addr, reg_req, reg_wdata, reg_write hold after reg_clk
+     - 16.4 ps
+     - 18.5 ps
+     - 16.5 ps
+   * - clk to res_data
+     - 368.0 to 593.7 ps
+     - 268.8 to 410.6 ps
+     - 212.0 to 307.9 ps
+   * - clk to res_valid and res_last
+     - 429.6 to 457.1 (430.2 to 457.8) ps
+     - 307.5 to 325.1 (307.9 to 325.5) ps
+     - 238.7 to 251.2 (239.0 to 251.6) ps
+   * - clk to col_ready, chal_ready
+     - 415.1 to 474.1 (415.9 to 474.5) ps
+     - 302.2 to 335.4 (302.7 to 335.7) ps
+     - 238.6 to 257.6 (238.9 to 257.8) ps
+   * - reg_clk to reg_rdata and reg_ack
+     - 168.9 to 197.3 ps
+     - 118.1 to 134.6 ps
+     - 88.9 to 99.6 ps
+
+Release 1.0's notes gave the rising-data hold of bit 0 only (111 ps for col_data at FF); the worst bit with
+falling data needs 125.1 ps, as above.
 
 The clock insertion delay from clk to the registers is 225 to 274 ps at SS (mean 260), 170 to 205 ps at TT
 and 140 to 169 ps at FF, and from reg_clk 62, 46 and 37 ps (own clock-slew script on sign-off's parasitics).
 The chip must balance its clock at the sending and receiving registers to these latencies. The hold figures
-above show that a sender whose data changes less than 111 ps after clk at the pin (FF) breaks hold inside the
-block.
+above show that a sender whose column data changes less than 125 ps after clk at the pin at FF (173 ps at SS),
+or whose challenge data changes less than 129 ps (186 ps at SS), breaks hold inside A0.
+
+Hold inside the block is signed off with the block's own constraints, from its clock pins with the driving cell
+and slew that they state. Timing of a whole chip with the block's netlist and SPEF in it can read that hold a
+few ps worse: the sign-off command's notes on closing (asap7, at 20,000 cells and more) report 4 to 6 ps on this
+kit. The block's own worst hold slack at FF, with its hold uncertainty counted, is:
+
+- A0: +9.7 ps in func, +0.5 ps in shift (scan hops), with 5 ps of uncertainty. A chip that times A0 flat
+  may read scan hops short by a few ps in shift mode.
+- B0: +4.7 ps in both modes, with 10 ps of uncertainty.
+- 1.2 GHz grade: +7.1 ps in func and +6.9 ps in shift, with 10 ps of uncertainty. The grade keeps this room on
+  purpose (runs/speed_1200.rst, hold room for chip timing).
 
 Power feed
 ----------

@@ -380,6 +380,54 @@ read hold on routes about 1 ps more hopefully than sign-off. On the layout with 
 mended all 24 (18 scan hops, 4 column inputs, 2 SRAM data pins) and routed with 0 violations; the routed
 estimate moved to setup +14.7 ps and hold at FF +3.0 ps.
 
+Hold room for chip timing
+-------------------------
+
+Release 1.1 first left the grade at +0.7 ps of hold at FF, on scan hops. The sign-off command's notes on
+closing (asap7, at 20,000 cells and more) record that timing a whole chip flat, with a block's netlist and
+parasitics in it, read hold inside the block 4 to 6 ps worse than the block's own run. The grade is handed off
+with its netlist and SPEF, so it keeps that room, and only the mend on routes changed. Each trial reran the mend
+and the final stage on the routed database of the release layout (the detailed route above, unchanged), and a
+sign-off run of slack and electrical judged the result (``signoff run signoff/rsu_1200.toml --only
+slack,electrical`` in a work tree of commit 2861c8c with the mend's settings and script edited as listed; both
+checks passed in each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mend margin (router's estimate)
+     - Ends under it / mended / left for want of setup
+     - Hold buffers in all (cell area)
+     - Sign-off setup SS / hold FF (ps)
+   * - 3 ps at every end (release 1.1 as first signed off)
+     - 24 / 24 / 0
+     - 1,665 (0.81%)
+     - +10.2 / +0.7
+   * - 8 ps at every end
+     - 487 / 476 / 11
+     - 2,117 (1.03%)
+     - +9.9 / +5.4
+   * - 10 ps at every end
+     - 975 / 937 / 38
+     - 2,578 (1.25%)
+     - +9.7 / +7.1
+   * - 10 ps at ends launched inside the block, 3 ps at ends launched at a port (taken)
+     - 717 / 717 / 0
+     - 2,358 (1.15%)
+     - +10.4 / +6.9 (shift), +7.1 (func)
+
+The router's estimate reads these scan hops 2 to 3 ps more hopefully than sign-off does, so a margin of 10 ps on
+routes leaves about 7 ps in sign-off. With 10 ps at every end, 256 of the mended ends were column-input
+registers of the packer's ingress, whose worst hold path starts at the col_data or col_valid port: their hold
+is the port's minimum input delay, counted by sign-off from the mean clock arrival, and sign-off reads them at
+13 ps or more at FF. A buffer there spends the column inputs' setup: skid_data[145] went from +48.3 to +9.7 ps
+and became the worst setup path. The taken mend (flow/hold_mend.tcl, settings in flow/rsu_1200/clock.tcl) reads
+the paths of each end from different start pins, worst first, and applies 10 ps to the paths that start inside
+the block and 3 ps to those that start at an input port. It mended 713 ends launched inside the block and 4
+launched at ports, and left none. The worst hold at FF is then a data store SRAM write-data pin (wd_in,
++7.1 ps, on the typical-only SRAM view) in func, and scan_in[7] into the register chain's first flop (+6.9 ps)
+in shift; setup came out 0.2 ps better than before, on the column inputs.
+
 Release layout
 --------------
 
