@@ -316,8 +316,8 @@ cycle, as the RSU interface specification states for the grade.
 - Its rules are B0's: 10 ps hold uncertainty and 110 ps data transition, in constraints/rsu_1200/. The crossing
   and reset bounds are 833 ps.
 
-Boundary arcs of the grade's views (make grade-views on the layout of commit 7903ee7) for bit 0 of each bus,
-at the smallest load and slew of the tables, beside A0's:
+Boundary arcs of the grade's views beside A0's (make view-arcs, on the views of the grade's release build from
+commit 7d08dfc), worst bit of each bus at the smallest slew and load of the tables, as in the A0 table above:
 
 .. list-table::
    :header-rows: 1
@@ -327,24 +327,49 @@ at the smallest load and slew of the tables, beside A0's:
      - SS
      - TT
      - FF
-   * - clk to res_data (rising_edge)
-     - 365 (389) ps
-     - 262 (279) ps
-     - 205 (218) ps
-   * - reg_clk to reg_rdata (rising_edge)
-     - 208 (191) ps
-     - 142 (132) ps
-     - 106 (98) ps
-   * - col_data hold after clk (hold_rising)
-     - 129 (152) ps
-     - 109 (126) ps
-     - 97 (111) ps
-   * - chal_data hold after clk (hold_rising)
-     - 125 (141) ps
-     - 106 (116) ps
-     - 95 (103) ps
+   * - col_data hold after clk
+     - 170.5 (172.6) ps
+     - 135.0 (142.3) ps
+     - 115.5 (125.1) ps
+   * - col_valid and col_last hold after clk
+     - 186.5 (168.2) ps
+     - 141.1 (135.4) ps
+     - 116.8 (121.3) ps
+   * - chal_data hold after clk
+     - 151.9 (186.2) ps
+     - 125.8 (148.0) ps
+     - 111.6 (128.5) ps
+   * - chal_valid hold after clk
+     - 142.5 (142.6) ps
+     - 114.5 (115.8) ps
+     - 100.7 (102.8) ps
+   * - res_ready hold after clk
+     - 158.5 (183.0) ps
+     - 121.5 (144.3) ps
+     - 103.8 (123.3) ps
+   * - reg_addr, reg_req, reg_wdata, reg_write hold after reg_clk
+     - 10.2 (16.4) ps
+     - 13.0 (18.5) ps
+     - 14.0 (16.5) ps
+   * - clk to res_data
+     - 349.2 to 426.3 (368.0 to 593.7) ps
+     - 253.6 to 307.8 (268.8 to 410.6) ps
+     - 199.6 to 241.2 (212.0 to 307.9) ps
+   * - clk to res_valid and res_last
+     - 353.8 to 367.1 (429.6 to 457.1) ps
+     - 256.3 to 266.4 (307.5 to 325.1) ps
+     - 201.2 to 208.9 (238.7 to 251.2) ps
+   * - clk to col_ready, chal_ready
+     - 351.2 to 368.5 (415.1 to 474.1) ps
+     - 260.7 to 271.3 (302.2 to 335.4) ps
+     - 211.1 to 216.1 (238.6 to 257.6) ps
+   * - reg_clk to reg_rdata and reg_ack
+     - 169.2 to 215.0 (168.9 to 197.3) ps
+     - 119.1 to 147.7 (118.1 to 134.6) ps
+     - 90.0 to 110.2 (88.9 to 99.6) ps
 
-A sender whose column data changes less than 97 ps after clk at the pin (FF) breaks hold inside the grade.
+A sender whose column data or valid changes less than 117 ps after clk at the pin at FF (187 ps at SS), or
+whose challenge data changes less than 112 ps (152 ps at SS), breaks hold inside the grade.
 
 - Power on the workload was 154 mW at TT (A0 129 mW) in the grade's first whole sign-off (runs/speed_1200.rst),
   of which 127 mW are the SRAMs at 7.2 mW each as the grade's limits state them, and static IR drop 1.79% on VDD

@@ -19,20 +19,20 @@ rsu,wire_length_um,934284
 rsu_1200,bench_chunk_cycles,22741
 rsu_1200,bench_round_overhead_cycles,9
 rsu_1200,bench_subfield_multipliers,32
-rsu_1200,cell_area_um2,14871.5
+rsu_1200,cell_area_um2,14922
 rsu_1200,chunk_cycles_beyond_array,6357
 rsu_1200,core_area_um2,52950.1
 rsu_1200,die_area_um2,55196.2
 rsu_1200,excepted_endpoints,112
 rsu_1200,exceptions,9
-rsu_1200,hold_slack_ns,0.000726
+rsu_1200,hold_slack_ns,0.006937
 rsu_1200,max_delays_ns,0.833
 rsu_1200,period_ns,0.833
-rsu_1200,power_mw,154.436
-rsu_1200,setup_slack_ns,0.010182
+rsu_1200,power_mw,154.482
+rsu_1200,setup_slack_ns,0.010406
 rsu_1200,synth_cells,72246
 rsu_1200,timed_endpoints,65832
-rsu_1200,wire_length_um,963749
+rsu_1200,wire_length_um,964111
 rsu_b0,bench_chunk_cycles,22741
 rsu_b0,bench_round_overhead_cycles,9
 rsu_b0,bench_subfield_multipliers,32

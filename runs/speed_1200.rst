@@ -433,12 +433,16 @@ Release layout
 
 .. image:: ../doc/images/rsu_1200_units.png
 
-The routed grade, cells coloured by unit (make grade-layout-unit-picture on build/rsu_1200/layout/final.def):
-A0's columns and pins, with the channel between the weight columns left sparse by its density cap.
+The routed grade, cells coloured by unit (make grade-layout-unit-picture with
+UNIT_PICTURE_DEF=build/rsu_1200/layout/final.def, in the release build below): A0's columns and pins, with the
+channel between the weight columns left sparse by its density cap, and the mend's hold buffers (yellow) spread
+over the array band and the store columns' pin edges.
 
-The layout of release 1.1 (A0's pins, the hold mend with BUFx2 after a delay cell had driven two new nets to
-118.6 ps) placed at -26.4 ps of setup at SS (3.2% of the period, before timing repair) and was judged by a sign-off run of slack and electrical, and then whole in the release run
-(runs/signoff.rst, release 1.1), both on the DEF with sha256 53cb3e87.... Slack in ps:
+The layout of release 1.1 is the one above with the taken mend (A0's pins, 10 ps inside and 3 ps at ports). Its
+placement is that of the layout first signed off in release 1.1 (-26.4 ps of setup at SS, 3.2% of the period,
+before timing repair), and only the mend and the final stage differ. ``make grade-signoff`` in a clean checkout
+of commit 7d08dfc with build/ empty built it (runs/signoff.rst, release 1.1) to the DEF with sha256
+68d6c0bb..., the DEF of the trial above, and its sign-off run gave SIGNOFF PASS. Slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -447,33 +451,59 @@ The layout of release 1.1 (A0's pins, the hold mend with BUFx2 after a delay cel
      - Setup SS / TT / FF
      - Hold SS / TT / FF
    * - func
-     - +10.2 / +87.8 / +121.9
-     - +13.9 / +7.5 / +0.7
+     - +10.4 / +89.9 / +122.4
+     - +22.6 / +15.2 / +7.1
    * - shift
      - +641.7 / +706.6 / +740.8
-     - +13.9 / +7.5 / +0.7
+     - +22.6 / +15.2 / +6.9
 
-The five worst setup paths (timing/func/SS/setup.rpt), slack in ns::
+The five worst setup paths (timing/func/SS/setup.rpt, path group clk), slack in ns::
 
-    col_data[18]  -> u_packer.u_ingress.skid_data[18]   0.0102
-    col_data[48]  -> u_packer.u_ingress.out_data[48]    0.0102
-    col_data[194] -> u_packer.u_ingress.out_data[194]   0.0130
-    col_data[164] -> u_packer.u_ingress.out_data[164]   0.0167
-    col_data[7]   -> u_packer.u_ingress.out_data[7]     0.0169
+    col_data[48]  -> u_packer.u_ingress.out_data[48]    0.0104
+    col_data[18]  -> u_packer.u_ingress.skid_data[18]   0.0105
+    col_data[194] -> u_packer.u_ingress.out_data[194]   0.0132
+    col_data[164] -> u_packer.u_ingress.out_data[164]   0.0170
+    col_data[7]   -> u_packer.u_ingress.out_data[7]     0.0171
 
-The column inputs' port budget limits them, as before.
+The column inputs' port budget limits them, as before: 253 ps inside the block at 833 ps for the port buffer,
+the wire from the west pins and the skid registers' setup.
 
-The five worst hold paths (timing/func/FF/hold.rpt, the same in shift), slack in ns::
+The five worst hold paths at FF (timing/func/FF/hold.rpt and timing/shift/FF/hold.rpt), slack in ns::
 
-    u_expander.multiplier.p3_q[13][4] -> u_sumcheck.slot[0] (SI)                 0.0007
-    u_expander.multiplier.p3_q[4][1]  -> u_weight_store.request_addr[13] (SI)    0.0010
-    u_expander.multiplier.p3_q[0][4]  -> u_challenge_port.port_count[3] (SI)     0.0018
-    u_expander.multiplier.p3_q[14][0] -> u_weight_store.request_addr[0] (SI)     0.0018
-    u_expander.multiplier.p3_q[5][2]  -> u_weight_store.request_addr[5] (SI)     0.0020
+    shift: scan_in[7] -> u_reg_port.u_chunks_cross.u_sync.stage1[13] (SI)                0.0069
+    func and shift: u_data_store.request_wdata[190] -> data bank 1 SRAM wd_in[62]          0.0071
+    func and shift: u_data_store.request_wdata[436] -> data bank 3 SRAM wd_in[52]          0.0072
+    func and shift: u_data_store.request_wdata[152] -> data bank 1 SRAM wd_in[24]          0.0077
+    func and shift: u_data_store.request_wdata[144] -> data bank 1 SRAM wd_in[16]          0.0079
 
-All are scan hops out of the expander multiplier's gated middle stage into flops on the ungated tree, limited
-by the skew between the two branches and the 10 ps uncertainty. The mend left them at 3 ps or more by the router's
-estimate, which reads these hops about 2 ps more hopefully than sign-off.
+The first is the register chain's scan input, a port-launched end that the mend held to 3 ps by its estimate
+and sign-off reads at 6.9 ps. The others are the data store's write-data registers into the SRAMs, whose hold
+time comes from the typical-only SRAM view derated by 10%; the mend held them to 10 ps by its estimate. The
+scan hops out of the expander multiplier's gated stage that limited the first release 1.1 layout (+0.7 ps)
+now read +7.9 ps or more.
+
+Cell account of this layout (checks/cell_account.py on the release build's DEFs and logs):
+
+.. code-block:: text
+
+    kind                                     synthesis scan swap placed clock tree routed
+    macro                                    12        12        12     12         12
+    tap and end cap                          0         9612      9612   9612       9612
+    clock tree                               0         0         0      499        499
+    hold buffer                              0         0         0      1264       2358
+    port buffer                              0         0         0      700        700
+    scan enable tree and scan-out gate       0         0         675    593        593
+    slew, load and fanout repair (load_slew) 0         0         2454   2801       2857
+    timing buffer (rebuffer)                 0         0         22765  21512      21512
+    logic rebuilt by setup repair (remap)    0         0         0      1689       1689
+    register or clock gate of the RTL        15302     15302     15302  15302      15302
+    logic from synthesis                     56943     56943     55516  53803      53803
+    tie cell                                 1         1         1      1          1
+    standard cells without taps and fill     72246     72246     96713  98164      99314
+
+Of the 2,358 hold buffers, 1,264 come from the repair after the tree, 217 from the shift-mode repair, 160 from
+the repair on global routes and 717 from the mend on detailed routes (the stages' logs). Against the first release 1.1 layout (98,621 cells, 1,665 hold buffers)
+the mend's 693 more buffers are the whole difference.
 
 What A0 and B0 kept
 -------------------
