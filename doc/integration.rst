@@ -371,8 +371,13 @@ commit 7d08dfc), worst bit of each bus at the smallest slew and load of the tabl
 A sender whose column data or valid changes less than 117 ps after clk at the pin at FF (187 ps at SS), or
 whose challenge data changes less than 112 ps (152 ps at SS), breaks hold inside the grade.
 
-- Power on the workload was 154 mW at TT (A0 129 mW) in the grade's first whole sign-off (runs/speed_1200.rst),
-  of which 127 mW are the SRAMs at 7.2 mW each as the grade's limits state them, and static IR drop 1.79% on VDD
-  and 1.24% on VSS (limit 3%). Both rest on the typical-only SRAM views and are estimates.
+The grade's clock insertion delay from clk to the registers is 221 to 278 ps at SS (mean 263), 161 to 208 ps at
+TT (mean 194) and 128 to 169 ps at FF (mean 157), and from reg_clk 69, 51 and 41 ps (own clock-slew script on the
+release sign-off's parasitics, make grade-checks), against A0's means of 260, 196 and 161 ps. The chip balances
+its clock to these latencies as for A0.
+
+- Power on the workload was 154.5 mW at TT (A0 129 mW) in the grade's release sign-off (runs/signoff.rst,
+  release 1.1), of which 126.9 mW are the SRAMs at 7.2 mW each as the grade's limits state them, and static IR
+  drop 1.79% on VDD and 1.24% on VSS (limit 3%). Both rest on the typical-only SRAM views and are estimates.
 - The grade's netlist, SPEF and Liberty views differ from A0's and B0's, so a chip that moves to the grade
   takes all of them from build/rsu_1200/views (make grade-views).

@@ -901,5 +901,8 @@ called for:
   M2 and M3 by 0.40 and 0.30 in place of 0.45 and 0.35. Both cleared the overflow at the inner weight column's
   pin edge and in the band beside it.
 - Detailed routing starts only at zero global-route overflow, in A0 as in the grade.
-- A last stage on the routed database gives each end that is under 3 ps of hold slack on the routed wires
-  one delay cell, where its setup slack allows, and routes the touched nets again.
+- A last stage on the routed database gives one buffer, where its setup slack allows, to each end whose hold
+  slack on the routed wires is under 10 ps on a path launched inside the block or under 3 ps on a path from
+  an input port, and routes the touched nets again. The 10 ps leave about 7 ps in sign-off, room for timing
+  of the whole chip with the block's netlist and parasitics; a port path's hold is its minimum input delay,
+  and a buffer there would spend the column inputs' setup.

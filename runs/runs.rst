@@ -161,3 +161,30 @@ standard-cell area in um2 without the macros (17,460 um2).
      - 0 (router), DRC and LVS passed
      - 14,918
 
+   * - `grade, release 1.1 first layout <speed_1200.rst>`_ (A0's pins, mend at 3 ps), SIGNOFF PASS
+     - b03de20
+     - sign-off, both modes, SS/TT/FF
+     - +10.2
+     - 0
+     - +0.7 (FF, 10 ps uncertainty)
+     - 0 (final table)
+     - 0 (router), DRC and LVS passed
+     - 14,872
+   * - `grade, hold-mend trials <speed_1200.rst>`_ (4 trials on the routed database)
+     - 2861c8c work tree
+     - mend and final stage, sign-off slack check
+     - +9.7 to +10.4
+     - 0
+     - +0.7 to +7.1
+     - routed
+     - 0 (router)
+     - 14,872 to 14,938
+   * - `grade, release 1.1 with hold room <signoff.rst>`_, SIGNOFF PASS
+     - 7d08dfc
+     - sign-off, both modes, SS/TT/FF
+     - +10.4
+     - 0
+     - +7.1 (func; +6.9 in shift)
+     - 0 (final table)
+     - 0 (router), DRC and LVS passed
+     - 14,922

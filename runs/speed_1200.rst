@@ -502,8 +502,8 @@ Cell account of this layout (checks/cell_account.py on the release build's DEFs 
     standard cells without taps and fill     72246     72246     96713  98164      99314
 
 Of the 2,358 hold buffers, 1,264 come from the repair after the tree, 217 from the shift-mode repair, 160 from
-the repair on global routes and 717 from the mend on detailed routes (the stages' logs). Against the first release 1.1 layout (98,621 cells, 1,665 hold buffers)
-the mend's 693 more buffers are the whole difference.
+the repair on global routes and 717 from the mend on detailed routes (the stages' logs). Against the first
+release 1.1 layout (98,621 cells, 1,665 hold buffers) the mend's 693 more buffers are the whole difference.
 
 What A0 and B0 kept
 -------------------
@@ -519,4 +519,6 @@ commit c7788b2 and again with the changes of commit 5622704, gave the netlist an
     856788b735b36b516bedbff75ebdbf4cc002fd52aaa96e78426a4567991f8203  build/layout/final.def
 
 The RTL, the testbench and A0's and B0's constraints and sign-off configurations are unchanged, so the B0 ECO
-starts from the same database.
+starts from the same database. The grade's later change, the mend on routes, touches flow/hold_mend.tcl and
+flow/rsu_1200/clock.tcl, which A0 and B0 do not run; the clean build of commit 7d08dfc gave A0's netlist and
+routed DEF with the hashes above once more (runs/signoff.rst, release 1.1).
