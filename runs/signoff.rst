@@ -143,3 +143,38 @@ and B0's after A0's:
   faults``.
 - signoff/rsu_b0.toml, after A0's: ``SIGNOFF PASS rsu_b0: 31 passed; not applicable: antenna, levels,
   faults``. Lock, frozen, goals and record passed.
+
+Release 1.1, the grade with hold room
+-------------------------------------
+
+The grade's layout above left +0.7 ps of hold at FF. Its mend on routes was then changed to keep 10 ps (by the
+router's estimate) at ends launched inside the block and 3 ps at ends launched at a port (runs/speed_1200.rst,
+hold room for chip timing); nothing that A0 or B0 runs changed. A clean clone of commit 7d08dfc stood beside the
+locked limits, with build/ an empty cache folder:
+
+- ``make -j4 views`` rebuilt A0 from the RTL to its views, which the grade's pin check reads. A0's netlist and
+  routed DEF again equal release 1.0's (1a6c4c1a... and 856788b7...), and its Liberty, LEF, netlist and SDC
+  views equal those of the b03de20 build.
+- ``make eco`` stopped at its first rule, since B0's ECO reads A0's sign-off, which this build did not run. B0
+  was not rebuilt here; its figures are those of the b03de20 build above.
+- ``make grade-signoff``, 78 minutes: synthesis and its proof, the layout to GDS and views, the sign-off run with
+  --record, and the own checks::
+
+    SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: setup_slack_ns=0.010406 hold_slack_ns=0.006937 power_mw=154.48 cell_area_um2=14922
+      wire_length_um=9.6411e+05 synth_cells=72246 bench_chunk_cycles=22741 bench_round_overhead_cycles=9
+    checks: PASS
+
+  The routed DEF (sha256 68d6c0bb68b7062ff4d1aeafc226d25478c94f7a700cba7d115d022ec808fc14) equals that of the
+  trial in the work tree from which the mend's figures were first read. The own checks: utilization 56.46% at
+  the floorplan stage, SLVT 7.60% of the cells, hold buffers 1.15% of the cell area (2,358 cells), clock slew
+  at every tree pin at most 86.0 ps (SS), 71.7 ps (TT) and 66.6 ps (FF) in both modes, all eight chains
+  shifted, the four-state reset run, and the 744 LEF pins and outline equal to A0's. The standalone SDC views
+  agree with the committed files within 0.5 ps beyond the reference pins' difference, the largest difference
+  2.245 ps.
+
+runs/signoff.csv took the grade's recorded figures from this run (commit b6c3990), and the clone was moved to
+that commit, which differs from 7d08dfc only in documents, run records and the view-arcs script and its make
+target. Then ``signoff run signoff/rsu_1200.toml --release`` in that clone, 38 minutes: ``SIGNOFF PASS rsu_1200:
+30 passed; not applicable: frozen, antenna, levels, faults``. Lock, goals and record passed (record: 19 of 19
+items, the figures within their bands of runs/signoff.csv).

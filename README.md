@@ -18,21 +18,27 @@ the port registers at the west and east pins, and the register, scan and clock p
 Release 1.1 adds the 1.2 GHz speed grade (configuration rsu_1200, runs/speed_1200.rst): the same RTL,
 outline, pins and port budgets, with clk at 833 ps and signed off at B0's rules. A0 and B0 are rebuilt
 unchanged: A0's synthesized netlist and routed DEF, and B0's routed DEF, equal release 1.0's byte for byte.
-Later commits change only run records, document text, the grade's picture and this README.
 
-Its figures come from one `make -j4 signoff` from a clean checkout of commit b03de20 with build/ empty, in
-which the grade's step ran beside B0's (runs/signoff.rst, release 1.1), followed by `signoff run --release` on
-the three configurations in that clone (below).
+Its figures come from two clean builds (runs/signoff.rst, release 1.1), each from a clean checkout with build/
+empty:
 
-- A0, signoff/rsu.toml: `make signoff` SIGNOFF PASS (29 passed), own checks PASS.
-- B0, signoff/rsu_b0.toml: `make signoff` SIGNOFF PASS (30 passed), own checks PASS.
-- 1.2 GHz grade, signoff/rsu_1200.toml: SIGNOFF PASS (29 passed), own checks PASS.
+- A0 and B0: one `make -j4 signoff` at commit b03de20, followed by `signoff run --release` on both in that
+  clone. The grade's step of that run gave a first grade layout that passed too, with +0.7 ps of hold at FF.
+- The grade: `make grade-signoff` (the grade's step of `make signoff`: synthesis, proof, layout, views,
+  sign-off with --record and own checks) at commit 7d08dfc, after the mend on routes was changed to keep
+  hold room for chip timing (+6.9 ps at FF), followed by `signoff run --release` in that clone. Between the
+  two commits only the grade's mend changed, which A0 and B0 do not run; this build's A0 netlist and routed
+  DEF again equal release 1.0's.
 
-`signoff run --release` in that clone, beside the locked limits, one or two runs at a time:
+Later commits change only run records, document text, the grade's picture, this README and a script that
+reads the views for the integration notes (make view-arcs).
 
-- signoff/rsu_1200.toml: SIGNOFF PASS (30 passed; lock, record and goals judged), 46 minutes.
-- signoff/rsu.toml: SIGNOFF PASS (30 passed), 46 minutes, beside the grade's.
-- signoff/rsu_b0.toml: SIGNOFF PASS (31 passed; lock, frozen, goals and record judged), after A0's.
+- A0, signoff/rsu.toml: `make signoff` SIGNOFF PASS (29 passed), own checks PASS; `--release` SIGNOFF PASS
+  (30 passed).
+- B0, signoff/rsu_b0.toml: `make signoff` SIGNOFF PASS (30 passed), own checks PASS; `--release` SIGNOFF PASS
+  (31 passed; lock, frozen, goals and record judged).
+- 1.2 GHz grade, signoff/rsu_1200.toml: `make grade-signoff` SIGNOFF PASS (29 passed), own checks PASS;
+  `--release` SIGNOFF PASS (30 passed; lock, goals and record judged).
 
 All three configurations are signed off at their own targets, and no row stands in signoff/pending.
 
@@ -47,21 +53,21 @@ grade-checks. A0's and B0's figures are those of release 1.0, which the byte-ide
 | clk period | 1.0 ns; grade 0.833 ns | 1.0 ns | 1.0 ns | 0.833 ns | sign-off |
 | subfield multipliers N | 32 to 128, nearest 50,000 cells | 32 | 32 | 32 | size trials |
 | synthesized cells | about 50,000 planned | 71,967 (planned size corrected) | 71,967 | 72,246 (high effort) | sign-off |
-| routed standard cells | | 95,146 (taps and fill aside) | 95,932 | 98,621 | sign-off |
+| routed standard cells | | 95,146 (taps and fill aside) | 95,932 | 99,314 | sign-off |
 | starting utilization | 56% | 56.02% | same outline | 56.46% in A0's outline | own |
 | outline | 1.25:1, fixed at RTL freeze | die 262.764 x 210.060 um (55,196 um2) | same | same | sign-off |
-| setup at SS, func and shift | >= 0, 30 ps uncertainty, 5% OCV | +37.1 ps, +789 ps | +37.1 ps, +789 ps | +10.2 ps, +641.7 ps | sign-off |
+| setup at SS, func and shift | >= 0, 30 ps uncertainty, 5% OCV | +37.1 ps, +789 ps | +37.1 ps, +789 ps | +10.4 ps, +641.7 ps | sign-off |
 | hold uncertainty | 5 ps A0, 10 ps B0 and grade | 5 ps | 10 ps | 10 ps | sign-off |
-| hold at SS, TT, FF, func | >= 0 | +21.4, +14.1, +9.7 ps | +22.9, +9.1, +4.7 ps | +13.9, +7.5, +0.7 ps | sign-off |
-| hold at SS, TT, FF, shift | >= 0 | +9.7, +6.8, +0.5 ps | +22.9, +9.1, +4.7 ps | +13.9, +7.5, +0.7 ps | sign-off |
-| data slew, worst at SS | 150 ps A0, 110 ps B0 and grade | 111.4 ps | 104.4 ps | 95.1 ps | sign-off |
+| hold at SS, TT, FF, func | >= 0 | +21.4, +14.1, +9.7 ps | +22.9, +9.1, +4.7 ps | +22.6, +15.2, +7.1 ps | sign-off |
+| hold at SS, TT, FF, shift | >= 0 | +9.7, +6.8, +0.5 ps | +22.9, +9.1, +4.7 ps | +22.6, +15.2, +6.9 ps | sign-off |
+| data slew, worst at SS | 150 ps A0, 110 ps B0 and grade | 111.4 ps | 104.4 ps | 95.0 ps | sign-off |
 | clock slew at every tree pin, SS / TT / FF, both modes | 100 ps | 66.2 / 55.6 / 53.3 ps | same | 86.0 / 71.7 / 66.6 ps | own |
 | clock-pin slew at TT | 60 ps | 46.6 ps | 46.6 ps | 43.3 ps | sign-off |
 | clock skew, port skew | port skew as sign-off gives it: 30 ps at 1.0 GHz, 41.65 ps at 833 ps | 24.9, 9.6 ps | 24.9, 9.6 ps | 27.7, 12.1 ps | sign-off |
 | static IR drop | 3% per rail; SRAMs at 6 mW, grade 7.2 mW | 1.48% | 1.48% | 1.79% (VDD), 1.24% (VSS) | sign-off, estimate |
-| power on the workload | | 128.6 mW | 128.7 mW | 154.4 mW | sign-off, estimate |
-| SLVT share | at most 28% of cells | 1.64% | 1.63% | 7.66% | own |
-| hold buffers | under 8% of cell area | 2.51% (4,383 cells) | 2.92% (5,162 cells) | 0.81% (1,665 cells, 24 of them the mend on routes) | own |
+| power on the workload | | 128.6 mW | 128.7 mW | 154.5 mW | sign-off, estimate |
+| SLVT share | at most 28% of cells | 1.64% | 1.63% | 7.60% | own |
+| hold buffers | under 8% of cell area | 2.51% (4,383 cells) | 2.92% (5,162 cells) | 1.15% (2,358 cells, 717 of them the mend on routes) | own |
 | cells moved by the ECO | at most 3% (2,854) | | 1 | | sign-off frozen, own |
 | frozen clock tree, pins, outline, logic | unchanged | | unchanged | | sign-off frozen |
 | global-route overflow | 0 | 0 (final table) | ECO reroute only | 0 (final table) | flow, speed_1200 |
@@ -92,15 +98,20 @@ Closed:
   register stage (round overhead 9, chunk 6,357 cycles beyond the array passes, as in A0); constraints
   that differ from A0's in the period, hold uncertainty, data transition and crossing bounds; layout
   settings that keep A0's outline and take A0's pins (a pin check holds the grade's LEF to A0's), hold
-  repair to a stated 2 ps margin with no padding of ends that meet it, a mend of the ends that the routes
-  left under 3 ps (1,665 hold buffers in all), and global routing at zero overflow before detailed
-  routing; standalone SDC views for every configuration, each timed against its committed file.
+  repair to a stated 2 ps margin with no padding of ends that meet it, global routing at zero overflow
+  before detailed routing, and a mend on the routed database that keeps 10 ps of hold (by the router's
+  estimate) at ends launched inside the block and 3 ps at ends launched at a port, so that the grade keeps
+  about 7 ps of hold at FF for timing of the whole chip (2,358 hold buffers in all); standalone SDC views
+  for every configuration, each timed against its committed file.
+- Boundary arcs in the integration notes: the worst bit of each bus and both data edges, from the Liberty
+  views (make view-arcs). Release 1.0's notes gave the rising-data hold of bit 0, 111 ps for col_data at
+  FF where the worst bit needs 125.1 ps.
 - Global routing. The flow reads the router's final congestion table and stops before detailed
   routing at any overflow. A0's global route, read that way, ends at 0; the one track of release 1.0's
   notes was the overflow line of the pass before the last (runs/a0_closure.rst, correction).
 - CI runs A0's and the grade's function checks, synthesis and placement with their proofs, the
-  floorplan checks and the early sign-off (`.ci/run` with an empty HOME passed in 18 minutes on a clean
-  clone of commit d25ae2a; later commits change documents only).
+  floorplan checks and the early sign-off (`.ci/run` with an empty HOME passed in 16 minutes on a clean
+  clone of commit 7d22eb5; later commits change documents only).
 
 Open:
 - Mutant 92 (a reset value one cycle early) survives: no port test can see it. Mutants 99 (the
@@ -113,16 +124,19 @@ Open:
   limits file, which B0 includes unchanged (runs/eco_b0.rst). The grade's own limits file states them.
 - The ECO's hold repair pads ends that meet hold narrowly, so it adds more buffers than the one
   failing end needs (779, 0.4% of the cell area). B0 is frozen, so its ECO is unchanged; the grade's
-  repair pads none.
-- The grade's hold slack at FF is +0.7 ps after the mend on routes, which aimed at 3 ps by the router's
-  estimate; sign-off reads hold on these scan hops about 2 ps less hopefully than the router does.
-- The grade's setup margin is 10.2 ps, on the column inputs, whose 550 ps budget outside the block
-  leaves 253 ps at 833 ps. Raising the hold margin costs setup on the same inputs (runs/speed_1200.rst).
+  repair and mend pad no end that meets their stated margins.
+- A0 keeps +0.5 ps of hold at FF in shift mode (scan hops) and B0 +4.7 ps. Timing of a whole chip with
+  a block's netlist and SPEF can read hold inside a block 4 to 6 ps worse than the block's own run
+  (doc/integration.rst). Both revisions are frozen, so only the grade keeps that room (+6.9 ps).
+- The grade's setup margin is 10.4 ps, on the column inputs, whose 550 ps budget outside the block
+  leaves 253 ps at 833 ps (runs/speed_1200.rst).
 - The standalone SDC views count each port budget from one reference register near the mean clock arrival
   at SS, TT and FF, so their port timing lies up to 1.7 ps (A0), 0.8 ps (B0) and 2.2 ps (grade) from the
   committed constraints' (doc/integration.rst).
-- In the release run the grade's step of `make signoff` was started by hand beside B0's, to fit the
-  session, and the recipe's own call of it was stopped (runs/signoff.rst, release 1.1).
+- Release 1.1's figures come from two clean builds, A0 and B0 at commit b03de20 and the grade at commit
+  7d08dfc, not from one `make signoff` of one commit: the whole recipe and a release run of each
+  configuration take about five hours. In the first build the grade's step was started by hand beside
+  B0's and the recipe's own call of it stopped; the second ran `make grade-signoff` unattended.
 
 ## Use
 
@@ -137,5 +151,6 @@ equivalence tools listed in tools/README.rst, OpenROAD, Verilator and KLayout.
 - The grade's stages, into build/rsu_1200: `make grade-synth`, `make grade-place`, `make grade-route`,
   `make grade-gds`, `make grade-views`, `make grade-signoff`, `make grade-checks`
 - Pictures: `make layout-unit-picture`, `make congestion-map`, and the grade's with the prefix `grade-`
+- Boundary arcs of the built views, for the integration notes: `make view-arcs`
 
 build/ may be a link to a cache folder. Stages are redone when the content of their inputs changes.
