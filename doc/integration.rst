@@ -176,24 +176,29 @@ or whose challenge data changes less than 129 ps (186 ps at SS), breaks hold ins
 Hold inside the block is signed off with the block's own constraints, from its clock pins with the driving cell
 and slew that they state. Timing of a whole chip with the block's netlist and SPEF in it can read that hold a
 few ps worse: the sign-off command's notes on closing (asap7, at 20,000 cells and more) report 4 to 6 ps on this
-kit. The block's own worst hold slack at FF, with its hold uncertainty counted, is:
+kit. The block's own worst hold slack at FF, with its hold uncertainty counted (5 ps A0, 10 ps B0 and grade),
+on paths launched inside the block, and on paths from an input port, whose hold is the constraints' minimum
+input delay and which the chip's own timing of the sender replaces:
 
-- A0: +9.7 ps in func, +0.5 ps in shift (scan hops), with 5 ps of uncertainty. A chip that times A0 flat
-  may read scan hops short by a few ps in shift mode.
-- B0: +4.7 ps in both modes, with 10 ps of uncertainty.
-- 1.2 GHz grade: +7.1 ps in func and +6.9 ps in shift, with 10 ps of uncertainty. The grade keeps this room on
-  purpose (runs/speed_1200.rst, hold room for chip timing).
+- A0: +9.8 ps inside (a scan hop into a weight-store read register); from ports +0.5 ps, scan_in[1] into its
+  chain's first flop in shift mode, and +9.7 ps, reg_req, in func.
+- B0: +10.9 ps inside; from ports +4.7 ps, reg_req, in both modes.
+- 1.2 GHz grade: +7.1 ps inside (a data-store SRAM write-data pin, whose hold time comes from the typical-only
+  SRAM view: an estimate); from ports +6.9 ps, scan_in[7] into its chain's first flop in shift mode. The
+  grade's mend on routes keeps this room on purpose (the grade's run record, 1.2 GHz speed grade, hold room
+  for chip timing).
 
 Power feed
 ----------
 
 - The block uses M1 to M7 for signals. M8 and M9 carry only its supply mesh, and the chip routes no signal over
   the block.
-- The supply pins are the M9 straps, VDD and VSS, one under each column of pads. The block is fed from the
-  chip's bumps over it, 16 um pads on a 50 um grid for each rail, VDD and VSS offset by half a pitch (25 um),
-  with the first VDD pad centre at (12.5, 12.5) um from the block origin. Sign-off takes each pad as four
-  points 4 um apart along the strap under it (signoff/rsu.power.toml, generated from the grid). The chip
-  floorplan must keep that offset.
+- The supply pins are the M9 straps, VDD and VSS, 1.5 um wide and running the die's height, each rail's
+  straps 5 um apart and the two rails interleaved 2.5 um apart. The block is fed from the chip's bumps over
+  it, 16 um pads on a 50 um grid for each rail, VDD and VSS offset by half a pitch (25 um), with the first VDD
+  pad centre at (12.5, 12.5) um from the block origin. Sign-off takes each pad as twelve points, four 4 um
+  apart along each of the three straps of its rail under it (the bump feed points that the grid stage
+  writes; 256 for VDD and 240 for VSS). The chip floorplan must keep that offset.
 - Static IR drop within the block is at most 3% per rail, counted from the bump to the cell rail. The
   sign-off run on the workload gives 1.48% for A0, with each SRAM taken at 6 mW. Drop in the package and bumps
   is the chip's share and is outside that figure.
@@ -281,7 +286,8 @@ leave its ports untimed in shift mode.
 Sign-off picks the reference register at each corner on its own, while a view names one register for all three.
 A port path starts or ends at its reference pin's late arrival in setup and its early arrival in hold, and these
 differ slightly between two registers near the same mean. The views therefore time port paths a little apart from
-the committed files, by at most 1.7 ps on A0 and 0.9 ps on B0. Paths that no port delay decides time alike.
+the committed files, by at most 1.7 ps on A0, 0.85 ps on B0 and 2.2 ps on the grade. Paths that no port delay
+decides time alike.
 
 ``make views``, ``make views-b0`` and ``make grade-views`` check both files before the views are complete. A fresh
 openroad session reads the final DEF, one corner's Liberty and the view's SPEF, then the view with Tcl's source
@@ -295,7 +301,7 @@ B0
 
 B0 keeps A0's outline, macros, pins, clock tree and logic. Its rules differ in two figures: hold uncertainty
 10 ps (A0: 5 ps) and data transition at most 110 ps (A0: 150 ps), in constraints/b0/func.sdc and shift.sdc. The
-ECO adds hold buffers and resizes drivers (runs/eco_b0.rst), so B0's netlist, SPEF and Liberty differ from
+ECO adds hold buffers and resizes drivers (the B0 hold and transition ECO run record), so B0's netlist, SPEF and Liberty differ from
 A0's, and a chip that moves to B0 takes all of its views. The LEF and the supply pins are the same. The port
 budgets, the reset sequence and the scan chains do not change.
 
@@ -303,8 +309,10 @@ budgets, the reset sequence and the scan chains do not change.
 -------------
 
 The grade (configuration rsu_1200) replaces the 1.0 GHz part on a chip whose pseudo-channels run at 9.6 Gb/s.
-It has A0's outline, LEF pins, supply pins, bump pattern and scan chains, and its protocols are A0's cycle for
-cycle, as the RSU interface specification states for the grade.
+It has A0's outline, LEF pins, supply pins and bump pattern, and its protocols are A0's cycle for cycle, as the
+RSU interface specification states for the grade. Its eight scan chains have A0's ports and lengths (seven of
+2,148 or 2,149 clk flops, one of 123 reg_clk flops), but are stitched by location on the grade's own
+placement, so the order of flops along a chain, and with it the test patterns, differ from A0's.
 
 - clk runs at 1.2 GHz (833 ps). reg_clk stays at 250 MHz and the tester's shift clock at 100 MHz.
 - The port budgets in ps are A0's (550 ps for col_*, 400 and 450 ps for chal_* and res_*, 1.6 ns for reg_*),
@@ -372,12 +380,12 @@ A sender whose column data or valid changes less than 117 ps after clk at the pi
 whose challenge data changes less than 112 ps (152 ps at SS), breaks hold inside the grade.
 
 The grade's clock insertion delay from clk to the registers is 221 to 278 ps at SS (mean 263), 161 to 208 ps at
-TT (mean 194) and 128 to 169 ps at FF (mean 157), and from reg_clk 69, 51 and 41 ps (own clock-slew script on the
-release sign-off's parasitics, make grade-checks), against A0's means of 260, 196 and 161 ps. The chip balances
+TT (mean 194) and 128 to 169 ps at FF (mean 157), and from reg_clk 69, 51 and 41 ps (own clock-slew script of
+make grade-checks, on the parasitics of the sign-off run in make grade-signoff), against A0's means of 260, 196 and 161 ps. The chip balances
 its clock to these latencies as for A0.
 
-- Power on the workload was 154.5 mW at TT (A0 129 mW) in the grade's release sign-off (runs/signoff.rst,
-  release 1.1), of which 126.9 mW are the SRAMs at 7.2 mW each as the grade's limits state them, and static IR
+- Power on the workload was 154.5 mW at TT (A0 129 mW) in the grade's sign-off of release 1.1 (whole sign-off
+  runs, release 1.1), of which 126.9 mW are the SRAMs at 7.2 mW each as the grade's limits state them, and static IR
   drop 1.79% on VDD and 1.24% on VSS (limit 3%). Both rest on the typical-only SRAM views and are estimates.
 - The grade's netlist, SPEF and Liberty views differ from A0's and B0's, so a chip that moves to the grade
   takes all of them from build/rsu_1200/views (make grade-views).

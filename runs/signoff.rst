@@ -148,7 +148,7 @@ Release 1.1, the grade with hold room
 -------------------------------------
 
 The grade's layout above left +0.7 ps of hold at FF. Its mend on routes was then changed to keep 10 ps (by the
-router's estimate) at ends launched inside the block and 3 ps at ends launched at a port (runs/speed_1200.rst,
+router's estimate) at ends launched inside the block and 3 ps at ends launched at a port (1.2 GHz speed grade,
 hold room for chip timing); nothing that A0 or B0 runs changed. A clean clone of commit 7d08dfc stood beside the
 locked limits, with build/ an empty cache folder:
 

@@ -417,10 +417,11 @@ checks passed in each):
      - +10.4 / +6.9 (shift), +7.1 (func)
 
 The router's estimate reads these scan hops 2 to 3 ps more hopefully than sign-off does, so a margin of 10 ps on
-routes leaves about 7 ps in sign-off. With 10 ps at every end, 256 of the mended ends were column-input
-registers of the packer's ingress, whose worst hold path starts at the col_data or col_valid port: their hold
-is the port's minimum input delay, counted by sign-off from the mean clock arrival, and sign-off reads them at
-13 ps or more at FF. A buffer there spends the column inputs' setup: skid_data[145] went from +48.3 to +9.7 ps
+routes leaves about 7 ps in sign-off. With 10 ps at every end, 256 of the mended ends were D pins of the
+column and challenge ports' ingress registers, whose worst hold path starts at an input port: their hold is
+the port's minimum input delay, counted by sign-off from the mean clock arrival, and in the first release 1.1
+layout, with no buffer on them, sign-off read the worst column input at +7.8 ps at FF (col_data[133] into
+skid_data[133]). A buffer there spends the column inputs' setup: skid_data[145] went from +48.3 to +9.7 ps
 and became the worst setup path. The taken mend (flow/hold_mend.tcl, settings in flow/rsu_1200/clock.tcl) reads
 the paths of each end from different start pins, worst first, and applies 10 ps to the paths that start inside
 the block and 3 ps to those that start at an input port. It mended 713 ends launched inside the block and 4
@@ -441,7 +442,7 @@ over the array band and the store columns' pin edges.
 The layout of release 1.1 is the one above with the taken mend (A0's pins, 10 ps inside and 3 ps at ports). Its
 placement is that of the layout first signed off in release 1.1 (-26.4 ps of setup at SS, 3.2% of the period,
 before timing repair), and only the mend and the final stage differ. ``make grade-signoff`` in a clean checkout
-of commit 7d08dfc with build/ empty built it (runs/signoff.rst, release 1.1) to the DEF with sha256
+of commit 7d08dfc with build/ empty built it (whole sign-off runs, release 1.1) to the DEF with sha256
 68d6c0bb..., the DEF of the trial above, and its sign-off run gave SIGNOFF PASS. Slack in ps:
 
 .. list-table::
@@ -521,4 +522,4 @@ commit c7788b2 and again with the changes of commit 5622704, gave the netlist an
 The RTL, the testbench and A0's and B0's constraints and sign-off configurations are unchanged, so the B0 ECO
 starts from the same database. The grade's later change, the mend on routes, touches flow/hold_mend.tcl and
 flow/rsu_1200/clock.tcl, which A0 and B0 do not run; the clean build of commit 7d08dfc gave A0's netlist and
-routed DEF with the hashes above once more (runs/signoff.rst, release 1.1).
+routed DEF with the hashes above once more (whole sign-off runs, release 1.1).

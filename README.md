@@ -26,8 +26,9 @@ empty:
   clone. The grade's step of that run gave a first grade layout that passed too, with +0.7 ps of hold at FF.
 - The grade: `make grade-signoff` (the grade's step of `make signoff`: synthesis, proof, layout, views,
   sign-off with --record and own checks) at commit 7d08dfc, after the mend on routes was changed to keep
-  hold room for chip timing (+6.9 ps at FF), followed by `signoff run --release` in that clone. Between the
-  two commits only the grade's mend changed, which A0 and B0 do not run; this build's A0 netlist and routed
+  hold room for chip timing (+6.9 ps at FF), followed by `signoff run --release` in that clone, moved to
+  commit b6c3990, which adds the recorded figures to runs/signoff.csv. Between the two commits only the
+  grade's mend changed, which A0 and B0 do not run; this build's A0 netlist and routed
   DEF again equal release 1.0's.
 
 Later commits change only run records, document text, the grade's picture, this README and a script that
@@ -40,7 +41,9 @@ reads the views for the integration notes (make view-arcs).
 - 1.2 GHz grade, signoff/rsu_1200.toml: `make grade-signoff` SIGNOFF PASS (29 passed), own checks PASS;
   `--release` SIGNOFF PASS (30 passed; lock, goals and record judged).
 
-All three configurations are signed off at their own targets, and no row stands in signoff/pending.
+Each configuration gives SIGNOFF PASS at its own targets in a clean build and in its release run, and no row
+stands in signoff/pending. The requirements call the design signed off when one `make signoff` run passes at
+every level; that one run of one commit is still open (Status).
 
 ## Targets and results
 
@@ -58,12 +61,12 @@ grade-checks. A0's and B0's figures are those of release 1.0, which the byte-ide
 | outline | 1.25:1, fixed at RTL freeze | die 262.764 x 210.060 um (55,196 um2) | same | same | sign-off |
 | setup at SS, func and shift | >= 0, 30 ps uncertainty, 5% OCV | +37.1 ps, +789 ps | +37.1 ps, +789 ps | +10.4 ps, +641.7 ps | sign-off |
 | hold uncertainty | 5 ps A0, 10 ps B0 and grade | 5 ps | 10 ps | 10 ps | sign-off |
-| hold at SS, TT, FF, func | >= 0 | +21.4, +14.1, +9.7 ps | +22.9, +9.1, +4.7 ps | +22.6, +15.2, +7.1 ps | sign-off |
+| hold at SS, TT, FF, func | >= 0 | +21.4, +14.1, +9.7 ps | +22.9, +9.1, +4.7 ps | +22.6, +15.2, +7.1 ps | sign-off; the grade's FF end is an SRAM pin, estimate |
 | hold at SS, TT, FF, shift | >= 0 | +9.7, +6.8, +0.5 ps | +22.9, +9.1, +4.7 ps | +22.6, +15.2, +6.9 ps | sign-off |
 | data slew, worst at SS | 150 ps A0, 110 ps B0 and grade | 111.4 ps | 104.4 ps | 95.0 ps | sign-off |
 | clock slew at every tree pin, SS / TT / FF, both modes | 100 ps | 66.2 / 55.6 / 53.3 ps | same | 86.0 / 71.7 / 66.6 ps | own |
 | clock-pin slew at TT | 60 ps | 46.6 ps | 46.6 ps | 43.3 ps | sign-off |
-| clock skew, port skew | port skew as sign-off gives it: 30 ps at 1.0 GHz, 41.65 ps at 833 ps | 24.9, 9.6 ps | 24.9, 9.6 ps | 27.7, 12.1 ps | sign-off |
+| clock skew, port skew | port skew as sign-off gives it: 50 ps at 1.0 GHz, 41.65 ps at 833 ps | 24.9, 9.6 ps | 24.9, 9.6 ps | 27.7, 12.1 ps | sign-off |
 | static IR drop | 3% per rail; SRAMs at 6 mW, grade 7.2 mW | 1.48% | 1.48% | 1.79% (VDD), 1.24% (VSS) | sign-off, estimate |
 | power on the workload | | 128.6 mW | 128.7 mW | 154.5 mW | sign-off, estimate |
 | SLVT share | at most 28% of cells | 1.64% | 1.63% | 7.60% | own |
@@ -77,7 +80,7 @@ grade-checks. A0's and B0's figures are those of release 1.0, which the byte-ide
 | line and branch coverage | 90% | 99.5%, 99.1% | same | 99.5%, 99.1% | sign-off |
 | mutants, control mutants | 85%, 70% | 30 of 30, 17 of 20 | same | 30 of 30, 17 of 20 | sign-off |
 | scan chains | 8, every flop | 7 x 2,148 or 2,149 clk flops, 123 reg_clk flops, all shifted | all shifted | all shifted | own |
-| LEF pins and outline against A0's | the same | | the same | the same (744 pins) | own |
+| LEF pins and outline against A0's | the same | | the same (sign-off frozen) | the same (744 pins) | own, sign-off frozen for B0 |
 
 ## Status
 
@@ -125,13 +128,14 @@ Open:
 - The ECO's hold repair pads ends that meet hold narrowly, so it adds more buffers than the one
   failing end needs (779, 0.4% of the cell area). B0 is frozen, so its ECO is unchanged; the grade's
   repair and mend pad no end that meets their stated margins.
-- A0 keeps +0.5 ps of hold at FF in shift mode (scan hops) and B0 +4.7 ps. Timing of a whole chip with
-  a block's netlist and SPEF can read hold inside a block 4 to 6 ps worse than the block's own run
-  (doc/integration.rst). Both revisions are frozen, so only the grade keeps that room (+6.9 ps).
+- Hold room for timing of the whole chip: on paths launched inside the block, A0 keeps +9.8 ps at FF,
+  B0 +10.9 ps and the grade +7.1 ps (an SRAM pin, estimate). The thinnest ends of A0 (+0.5 ps, scan_in[1]
+  in shift) and B0 (+4.7 ps, reg_req) start at input ports, where the constraints' minimum input delay
+  stands for the chip's sender (doc/integration.rst).
 - The grade's setup margin is 10.4 ps, on the column inputs, whose 550 ps budget outside the block
   leaves 253 ps at 833 ps (runs/speed_1200.rst).
 - The standalone SDC views count each port budget from one reference register near the mean clock arrival
-  at SS, TT and FF, so their port timing lies up to 1.7 ps (A0), 0.8 ps (B0) and 2.2 ps (grade) from the
+  at SS, TT and FF, so their port timing lies up to 1.7 ps (A0), 0.85 ps (B0) and 2.2 ps (grade) from the
   committed constraints' (doc/integration.rst).
 - Release 1.1's figures come from two clean builds, A0 and B0 at commit b03de20 and the grade at commit
   7d08dfc, not from one `make signoff` of one commit: the whole recipe and a release run of each
