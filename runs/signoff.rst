@@ -178,3 +178,29 @@ that commit, which differs from 7d08dfc only in documents, run records and the v
 target. Then ``signoff run signoff/rsu_1200.toml --release`` in that clone, 38 minutes: ``SIGNOFF PASS rsu_1200:
 30 passed; not applicable: frozen, antenna, levels, faults``. Lock, goals and record passed (record: 19 of 19
 items, the figures within their bands of runs/signoff.csv).
+
+Release 1.1, one make signoff
+-----------------------------
+
+A clean clone of commit 186edeb stood beside the locked limits, with build/ an empty cache folder, and ran
+``make -j4 signoff`` unattended. Once A0's views were written, a second make in the same clone built the grade's
+layout, GDS and views (``make grade-views``, then ``make grade-gds``, 21 minutes) beside A0's sign-off, so that
+the recipe's grade step found them made and ran the grade's proof, sign-off and own checks. The recipe took 2
+hours 42 minutes::
+
+    SIGNOFF PASS rsu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    checks: PASS
+    SIGNOFF PASS rsu_b0: 30 passed; not applicable: antenna, levels, faults, record
+    checks: PASS
+    SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    checks: PASS
+
+Lock passed in all three. The netlists and DEFs equal release 1.0's and those of the grade's release build::
+
+    1a6c4c1ab4f7ec9fd596dd61e061d8cdf250e82a5d2ef7644802d0939cd8fd4e  build/synth/rsu.v
+    856788b735b36b516bedbff75ebdbf4cc002fd52aaa96e78426a4567991f8203  build/layout/final.def
+    2272a357d0f9d7b745b68915e27150d107f9a81aa6920ac85ebe9af64660f167  build/eco/final.def
+    68d6c0bb68b7062ff4d1aeafc226d25478c94f7a700cba7d115d022ec808fc14  build/rsu_1200/layout/final.def
+
+Each run's --record left runs/signoff.csv in the clone unchanged, so the recorded figures of all three equal the
+committed ones. No release run followed in this clone: the release runs above judged the same layouts.

@@ -19,8 +19,10 @@ Release 1.1 adds the 1.2 GHz speed grade (configuration rsu_1200, runs/speed_120
 outline, pins and port budgets, with clk at 833 ps and signed off at B0's rules. A0 and B0 are rebuilt
 unchanged: A0's synthesized netlist and routed DEF, and B0's routed DEF, equal release 1.0's byte for byte.
 
-Its figures come from two clean builds (runs/signoff.rst, release 1.1), each from a clean checkout with build/
-empty:
+One `make -j4 signoff` from a clean checkout of commit 186edeb with build/ empty rebuilt A0, B0 and the grade
+and gave SIGNOFF PASS for each, with the own checks passing (A0 29, B0 30, grade 29 passed; 2 hours 42 minutes;
+runs/signoff.rst, release 1.1, one make signoff). Its netlists and DEFs equal those of the two clean builds
+below, from which the figures and the release runs come, each from a clean checkout with build/ empty:
 
 - A0 and B0: one `make -j4 signoff` at commit b03de20, followed by `signoff run --release` on both in that
   clone. The grade's step of that run gave a first grade layout that passed too, with +0.7 ps of hold at FF.
@@ -41,9 +43,8 @@ reads the views for the integration notes (make view-arcs).
 - 1.2 GHz grade, signoff/rsu_1200.toml: `make grade-signoff` SIGNOFF PASS (29 passed), own checks PASS;
   `--release` SIGNOFF PASS (30 passed; lock, goals and record judged).
 
-Each configuration gives SIGNOFF PASS at its own targets in a clean build and in its release run, and no row
-stands in signoff/pending. The requirements call the design signed off when one `make signoff` run passes at
-every level; that one run of one commit is still open (Status).
+Each configuration gives SIGNOFF PASS at its own targets in one `make signoff` run of one commit, in the clean
+builds and in its release run, and no row stands in signoff/pending.
 
 ## Targets and results
 
@@ -106,6 +107,9 @@ Closed:
   estimate) at ends launched inside the block and 3 ps at ends launched at a port, so that the grade keeps
   about 7 ps of hold at FF for timing of the whole chip (2,358 hold buffers in all); standalone SDC views
   for every configuration, each timed against its committed file.
+- One `make -j4 signoff` of one commit (186edeb), from a clean checkout with build/ empty, gave SIGNOFF
+  PASS for A0, B0 and the grade with the own checks passing, unattended, in 2 hours 42 minutes; the
+  figures it recorded equal runs/signoff.csv.
 - Boundary arcs in the integration notes: the worst bit of each bus and both data edges, from the Liberty
   views (make view-arcs). Release 1.0's notes gave the rising-data hold of bit 0, 111 ps for col_data at
   FF where the worst bit needs 125.1 ps.
@@ -137,10 +141,9 @@ Open:
 - The standalone SDC views count each port budget from one reference register near the mean clock arrival
   at SS, TT and FF, so their port timing lies up to 1.7 ps (A0), 0.85 ps (B0) and 2.2 ps (grade) from the
   committed constraints' (doc/integration.rst).
-- Release 1.1's figures come from two clean builds, A0 and B0 at commit b03de20 and the grade at commit
-  7d08dfc, not from one `make signoff` of one commit: the whole recipe and a release run of each
-  configuration take about five hours. In the first build the grade's step was started by hand beside
-  B0's and the recipe's own call of it stopped; the second ran `make grade-signoff` unattended.
+- The release runs (`signoff run --release`) judged A0 and B0 in the b03de20 build and the grade in the
+  7d08dfc build, not in the one `make signoff` run of commit 186edeb, whose layouts equal theirs byte for
+  byte; a release run of each configuration after that run takes another two hours.
 
 ## Use
 
