@@ -280,14 +280,19 @@ def main():
     parser.add_argument("--def", dest="placed", help="placed DEF, default LAYOUT/placed.def")
     parser.add_argument("--swap-def", help="DEF after the scan swap, default LAYOUT/scan_swap.def")
     parser.add_argument("--settings", default="flow/rsu/setup.tcl")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="starting utilization after the scan swap, a fraction")
+    parser.add_argument("--band-density", type=float, default=BAND_DENSITY,
+                        help="largest density of the cells placed in the array band")
     options = parser.parse_args()
+    targets = {"utilization": options.utilization, "band density": options.band_density}
     placed_path = options.placed or os.path.join(options.layout, "placed.def")
     swap_path = options.swap_def or os.path.join(options.layout, "scan_swap.def")
 
     # SETTINGS AGAINST TARGETS
     settings = read_settings(options.settings)
-    check(abs(float(settings["target_utilization"]) - UTILIZATION) < 1e-9,
-          "settings: target_utilization %s, not %s" % (settings["target_utilization"], UTILIZATION))
+    check(abs(float(settings["target_utilization"]) - targets["utilization"]) < 1e-9,
+          "settings: target_utilization %s, not %s" % (settings["target_utilization"], targets["utilization"]))
     check(abs(float(settings["aspect"]) - ASPECT) < 1e-9,
           "settings: aspect %s, not %s" % (settings["aspect"], ASPECT))
     check(settings["max_routing_layer"] == SIGNAL_LAYERS[-1],
@@ -315,8 +320,8 @@ def main():
     # UTILIZATION AT THE SWAP
     swap = read_def(swap_path)
     measured = utilization(swap, masters)
-    check(abs(measured - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          "utilization after the scan swap %.2f%%, target %.0f%%" % (100 * measured, 100 * UTILIZATION))
+    check(abs(measured - targets["utilization"]) <= UTILIZATION_TOLERANCE,
+          "utilization after the scan swap %.2f%%, target %.1f%%" % (100 * measured, 100 * targets["utilization"]))
 
     design = read_def(placed_path)
     units = design["units"]
@@ -387,8 +392,12 @@ def main():
     for name, component in macros.items():
         columns.setdefault(component["x"], []).append(component)
     ordered = [columns[x] for x in sorted(columns)]
-    expected = [("fakeram7_64x256", "FN"), ("fakeram_256x128", "FN"), ("fakeram_256x128", "FN"),
-                ("fakeram_256x128", "N"), ("fakeram_256x128", "N")]
+    # A pair back to back turns its outer column away from the band.
+    pairs = dict(zip(*[iter(tcl_list(settings.get("store_pairs", "data facing weight facing")))] * 2))
+    expected = [("fakeram7_64x256", "FN"),
+                ("fakeram_256x128", "N" if pairs.get("data") == "back_to_back" else "FN"),
+                ("fakeram_256x128", "FN"), ("fakeram_256x128", "N"),
+                ("fakeram_256x128", "FN" if pairs.get("weight") == "back_to_back" else "N")]
     seen = [(col[0]["master"], "/".join(sorted({c["orient"] for c in col}))) for col in ordered]
     check(seen == expected, "macro columns west to east are %s, expected %s" % (seen, expected))
     check([len(col) for col in ordered] == [4, 2, 2, 2, 2],
@@ -421,8 +430,8 @@ def main():
                         if masters[c["master"]]["class"].startswith("CORE") and c["x"] is not None
                         and band_west <= c["x"] < band_east)
         density = band_area / ((band_east - band_west) / units * (core[3] - core[1]) / units)
-        check(density <= BAND_DENSITY, "array band holds %.0f um2 of cells, density %.3f over %.2f" %
-              (band_area, density, BAND_DENSITY))
+        check(density <= targets["band density"], "array band holds %.0f um2 of cells, density %.3f over %.2f" %
+              (band_area, density, targets["band density"]))
         print("array band: %.0f um2 of cells, density %.3f" % (band_area, density))
 
     # PINS

@@ -35,7 +35,11 @@ foreach {pattern density} $store_channel_density {
   lappend gap_caps [create_blockage -region $box -max_density $density]
 }
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+set timing_options {}
+if {$place_keep_resize ne ""} {
+  lappend timing_options -keep_resize_below_overflow $place_keep_resize
+}
+global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$timing_options
 foreach blockage $gap_caps {
   odb::dbBlockage_destroy $blockage
 }

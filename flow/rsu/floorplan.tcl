@@ -56,16 +56,26 @@ proc place_column {insts x gap orient} {
 # channel behind them. A read bus then crosses at most one macro.
 lassign [master_size [lindex $transpose 0]] transpose_width
 lassign [master_size [lindex $data 0]] store_width
+set data_pair [dict get $store_pairs data]
+set weight_pair [dict get $store_pairs weight]
+set pair_width(facing,data) $data_channel
+set pair_width(facing,weight) $weight_channel
+set pair_width(back_to_back,data) $pair_gap
+set pair_width(back_to_back,weight) $pair_gap
 set fixed_width [expr {$transpose_width + 4 * $store_width + $ingress_band + $packer_channel \
-                         + $data_channel + $weight_channel + $east_band}]
+                         + $pair_width($data_pair,data) + $pair_width($weight_pair,weight) + $east_band}]
 set array_band [expr {$core_ux - $core_lx - $fixed_width}]
 
+# A pair back to back turns its outer column's pins away from the band, toward the packer
+# channel (data) or the east band (weight).
+set outer_orient(data) [expr {$data_pair eq "back_to_back" ? "R0" : "MY"}]
+set outer_orient(weight) [expr {$weight_pair eq "back_to_back" ? "MY" : "R0"}]
 set x [expr {$core_lx + $ingress_band}]
 set x [place_column $transpose $x $transpose_gap MY]
-set x [place_column [lrange $data 0 1] [expr {$x + $packer_channel}] $store_gap MY]
-set x [place_column [lrange $data 2 3] [expr {$x + $data_channel}] $store_gap MY]
+set x [place_column [lrange $data 0 1] [expr {$x + $packer_channel}] $store_gap $outer_orient(data)]
+set x [place_column [lrange $data 2 3] [expr {$x + $pair_width($data_pair,data)}] $store_gap MY]
 set x [place_column [lrange $weight 0 1] [expr {$x + $array_band}] $store_gap R0]
-set x [place_column [lrange $weight 2 3] [expr {$x + $weight_channel}] $store_gap R0]
+set x [place_column [lrange $weight 2 3] [expr {$x + $pair_width($weight_pair,weight)}] $store_gap $outer_orient(weight)]
 if {$array_band < $array_band_min} {
   error [format "array band %.2f um is narrower than the %.2f um that its cells need" $array_band $array_band_min]
 }
@@ -171,8 +181,23 @@ proc port_names {patterns} {
   return $names
 }
 
+# Track nearest to a coordinate, on the tracks of a layer across that layer's direction.
+proc nearest_track {layer value} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  return [expr {$origin + round(double($value - $origin) / $step) * $step}]
+}
+
 # Every signal pin of an existing layout, with its layer and shape, read from that layout's DEF.
-proc copy_pins {def} {
+# Scaled, each pin keeps its edge, layer and shape, and its centre moves to the same fraction
+# of the edge's length in this die, on the nearest track, so that the order along every edge holds.
+proc copy_pins {def {scaled 0}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set in [open $def]
@@ -181,6 +206,12 @@ proc copy_pins {def} {
   if {![regexp {\nPINS [0-9]+ ;\n(.*?)\nEND PINS} $text -> section]} {
     error "copy_pins: $def has no PINS section"
   }
+  if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> source_x source_y]} {
+    error "copy_pins: $def has no die area from the origin"
+  }
+  set die [$block getDieArea]
+  set die_x [$die xMax]
+  set die_y [$die yMax]
   set entries {}
   foreach line [split $section \n] {
     if {[regexp {^\s+- \S+ \+ NET} $line]} {
@@ -203,8 +234,34 @@ proc copy_pins {def} {
     if {$bterm eq "NULL"} {
       error "copy_pins: $def has pin $name, which this design lacks"
     }
+    set lx [expr {$x + $x1}]
+    set ly [expr {$y + $y1}]
+    set ux [expr {$x + $x2}]
+    set uy [expr {$y + $y2}]
+    if {$scaled} {
+      set tech_layer [$tech findLayer $layer]
+      if {$lx == 0 || $ux == $source_x} {
+        set centre [nearest_track $tech_layer [expr {round(($ly + $uy) / 2.0 * $die_y / $source_y)}]]
+        set half [expr {($uy - $ly) / 2}]
+        set ly [expr {$centre - $half}]
+        set uy [expr {$centre + $half}]
+        if {$ux == $source_x} {
+          set lx [expr {$die_x - ($source_x - $lx)}]
+          set ux $die_x
+        }
+      } elseif {$uy == $source_y} {
+        set centre [nearest_track $tech_layer [expr {round(($lx + $ux) / 2.0 * $die_x / $source_x)}]]
+        set half [expr {($ux - $lx) / 2}]
+        set lx [expr {$centre - $half}]
+        set ux [expr {$centre + $half}]
+        set ly [expr {$die_y - ($source_y - $ly)}]
+        set uy $die_y
+      } else {
+        error "copy_pins: pin $name of $def is on no west, east or north edge"
+      }
+    }
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    odb::dbBox_create $pin [$tech findLayer $layer] $lx $ly $ux $uy
     $pin setPlacementStatus PLACED
     lappend copied $name
   }
@@ -218,7 +275,7 @@ proc copy_pins {def} {
 
 # A grade takes the pins of the part whose place it takes (LAYOUT_PIN_SOURCE).
 if {[info exists ::env(LAYOUT_PIN_SOURCE)] && $::env(LAYOUT_PIN_SOURCE) ne ""} {
-  copy_pins $::env(LAYOUT_PIN_SOURCE)
+  copy_pins $::env(LAYOUT_PIN_SOURCE) $pins_scaled
 } else {
   set die [$block getDieArea]
   place_pin -pin_name $clock_pin -layer $clock_pin_layer \

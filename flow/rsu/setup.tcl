@@ -50,6 +50,8 @@ set transpose_gap 2.16               ;# two row halos, so no row is left between
 set transpose_slit_layers {M1 M2 M3 M4}
 set transpose_slit_inset 0.288       ;# um, six M4 pitches
 set store_gap 23.76                  ;# between stacked store macros, derived in the specification
+set store_pairs {data facing weight facing}  ;# or back_to_back, the outer column facing away from the band
+set pair_gap 0.0                     ;# between a back-to-back pair's columns
 
 # PORT REGISTERS
 # Registers of the port skid buffers stay in a strip along their edge.
@@ -76,6 +78,7 @@ set pins_north {reg_* scan_* clk reg_clk rst_core_n rst_reg_n}
 set pin_layers_west_east {M4 M6}
 set pin_layers_north {M5 M7}
 set pin_spacing 0.5                  ;# um, spreads each bus along its edge
+set pins_scaled 0                    ;# 1: LAYOUT_PIN_SOURCE's pins moved to the same fraction of this die's edges
 set clock_pin clk
 set clock_pin_layer M5
 
@@ -97,6 +100,7 @@ set bump_origin {12.5 12.5}          ;# first VDD pad centre
 set bump_size 16.0
 set bump_points_per_strap 4
 set bump_point_size 1.5              ;# one strap width
+set power_sources_copy signoff/rsu.power.toml
 set strap_m5 {0.12 2.7 0.300}        ;# width pitch offset
 set strap_m6 {0.288 5.4 0.513}
 set strap_m7 {0.544 5.4 2.0}
@@ -126,6 +130,7 @@ set store_gap_density 10            ;# percent, in channels that cross the store
 set store_gap_entry 6.48            ;# um, the cap's reach beyond the columns
 set store_channel_density {}        ;# store pattern and percent, for the channel behind its inner column
 set place_seed 1
+set place_keep_resize {}             ;# overflow below which timing-driven placement keeps its buffers, {} for the default
 
 # SPEED GRADE
 # A grade's file of the same name follows and replaces the settings that the grade changes.

@@ -1,0 +1,8 @@
+# The compact derivative takes A0's func constraints with the chip's current rules: the hold
+# uncertainty from 5 to 10 ps and the data transition limit from 150 to 110 ps. Both are set
+# after A0's file so that they replace its values. Every other line, the clock-path limit of
+# 100 ps and each exception with its reason among them, is A0's.
+source [file join [file dirname [info script]] .. func.sdc]
+
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 110 [current_design]

@@ -1,0 +1,22 @@
+# THREADS
+# Every stage of the derivative runs on 4 threads, so that it lays out beside A0 and the grade.
+set thread_count 4
+
+# REPAIR AFTER THE TREE
+# Hold is repaired to 2 ps past the constraints' 10 ps uncertainty, and the tool layer asks
+# the repair to pad no end that meets that margin, as in the 1.2 GHz grade.
+set hold_margin 2
+
+# The hold delay cells are opened to hold repair alone, as in the grade: one gives the delay
+# of several buffers, and the channels at the SRAM pins are narrower here than in A0.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# HOLD MEND ON ROUTES
+# As in the grade: 10 ps by the router's estimate at ends launched inside the block, which
+# keeps room for timing of the whole chip, and 3 ps at ends whose hold path starts at an
+# input port, where the port's minimum input delay decides hold.
+set hold_mend_margin 3               ;# ps, ends whose hold path starts at an input port
+set hold_mend_register_margin 10     ;# ps, ends launched inside the block
+set hold_mend_paths 20               ;# paths from different start pins read at each end
+set hold_mend_cell BUFx2_ASAP7_75t_R
+set hold_mend_setup_room 50          ;# ps of setup that an end must have to take the cell
