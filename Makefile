@@ -46,8 +46,12 @@ include tools/checks.mk
 # tools/grade.mk builds the grade under build/rsu_1200 with A0's rules.
 include tools/grade.mk
 
+# COMPACT DERIVATIVE
+# tools/compact.mk lays out A0's netlist in the smaller outline under build/rsu_compact.
+include tools/compact.mk
+
 # SIGN-OFF
-.PHONY: check early signoff signoff-b0 ci
+.PHONY: check early signoff signoff-a0-b0 signoff-b0 ci
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check
 
@@ -55,13 +59,22 @@ check:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j 4 --out build/signoff/early
 
-# Every result from the committed files: netlist and its proof, layout to GDS, the views, then the
-# sign-off command and the project's own checks, for A0, then B0, then the 1.2 GHz grade. The checks
-# run even when the command fails, and the target fails if either did.
-# The bump feed points that sign-off compares with the committed copy come from the grid stage.
-signoff: synth equivalence gds views $(LAYOUT_DIR)/power_sources.toml
+# Every result from the committed files: netlists and their proofs, layouts to GDS, the views, then the
+# sign-off command and the project's own checks for each configuration. The configurations run side by
+# side in three lanes, each with its own folders: A0 then B0 (the ECO starts from A0's routed database
+# and reads A0's sign-off), the 1.2 GHz grade, and the compact derivative. Every layout keeps its own
+# pinned thread counts. In each lane the checks run even when the command fails, and the target fails
+# if any lane failed.
+SIGNOFF_LANES ?= 3
+signoff: synth equivalence $(LAYOUT_DIR)/pdn.def
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES) --output-sync=line signoff-a0-b0 grade-signoff compact-signoff || status=1; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes in the lanes, status $$status"; exit $$status
+
+# A0, then B0. The bump feed points that sign-off compares with the committed copy come from the grid stage.
+signoff-a0-b0: synth equivalence gds views $(LAYOUT_DIR)/power_sources.toml
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=$$?; $(MAKE) checks || status=1; \
-	  $(MAKE) signoff-b0 || status=1; $(MAKE) grade-signoff || status=1; exit $$status
+	  $(MAKE) signoff-b0 || status=1; exit $$status
 
 # B0: the ECO on the routed A0 database and its views, then the command on B0's own configuration
 # and the own checks on B0. A0's sign-off must have run first, since round 1 reads its parasitics.
@@ -69,8 +82,9 @@ signoff-b0: eco views-b0
 	status=0; signoff run signoff/rsu_b0.toml -j 4 --record --out $(B0_SIGNOFF_OUT) || status=$$?; $(MAKE) checks-b0 || status=1; exit $$status
 
 # CI: the function checks, synthesis and its proof, placement with its stops, the proof of the placed
-# netlist, the floorplan check and the early sign-off on the placed DEF, for A0 and for the grade.
-ci: check synth equivalence place equivalence-placed layout-check early grade-ci
+# netlist, the floorplan check and the early sign-off on the placed DEF, for A0, the grade and the
+# compact derivative.
+ci: check synth equivalence place equivalence-placed layout-check early grade-ci compact-ci
 
 # BOUNDARY ARCS
 # The hold and clock-to-output arcs of each revision's Liberty views, worst bit of each bus, for the

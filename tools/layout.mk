@@ -191,8 +191,10 @@ place: $(LAYOUT_DIR)/placed.odb
 layout-ir: $(LAYOUT_DIR)/ir.rpt
 layout-picture: $(LAYOUT_DIR)/placed.png
 
+# A derivative gives its own utilization and band density (LAYOUT_CHECK_OPTIONS).
+LAYOUT_CHECK_OPTIONS ?=
 layout-check: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_swap.def
-	python3 checks/check_floorplan.py --layout $(LAYOUT_DIR)
+	python3 checks/check_floorplan.py --layout $(LAYOUT_DIR) $(LAYOUT_CHECK_OPTIONS)
 
 layout: place layout-ir layout-picture layout-check
 
