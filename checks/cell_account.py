@@ -55,8 +55,20 @@ def kind_of(name, master, macros):
     return "unnamed other"
 
 
-def read_def(path, macros):
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = float(size.group(1)) * float(size.group(2))
+    return sizes
+
+
+def read_def(path, macros, sizes):
     counts = Counter()
+    areas = Counter()
     inside = False
     with open(path) as stream:
         for line in stream:
@@ -69,24 +81,35 @@ def read_def(path, macros):
                 match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
                 if match:
                     name = match.group(1).replace("\\", "")
-                    counts[kind_of(name, match.group(2), macros)] += 1
+                    kind = kind_of(name, match.group(2), macros)
+                    counts[kind] += 1
+                    if sizes:
+                        if kind != "macro" and match.group(2) not in sizes:
+                            sys.exit(f"cell_account: no LEF size for {match.group(2)}")
+                        areas[kind] += sizes.get(match.group(2), 0.0)
     if not inside:
         sys.exit(f"cell_account: no COMPONENTS section in {path}")
-    return counts
+    return counts, areas
 
 
-def read_verilog(path, macros):
+def read_verilog(path, macros, sizes):
     counts = Counter()
+    areas = Counter()
     cell = re.compile(r"^\s*(\S+_ASAP7_75t_\S+|fakeram\S*)\s+(\S+)\s*\(")
     with open(path) as stream:
         for line in stream:
             match = cell.match(line)
             if match:
                 name = match.group(2).replace("\\", "")
-                counts[kind_of(name, match.group(1), macros)] += 1
+                kind = kind_of(name, match.group(1), macros)
+                counts[kind] += 1
+                if sizes:
+                    if kind != "macro" and match.group(1) not in sizes:
+                        sys.exit(f"cell_account: no LEF size for {match.group(1)}")
+                    areas[kind] += sizes.get(match.group(1), 0.0)
     if not counts:
         sys.exit(f"cell_account: no cells read from {path}")
-    return counts
+    return counts, areas
 
 
 def read_log(path):
@@ -117,13 +140,18 @@ def main():
     parser.add_argument("--log", action="append", nargs=2, metavar=("NAME", "FILE"), default=[],
                         help="a stage's log, for its repair lines")
     parser.add_argument("--macro", action="append", default=["fakeram_256x128", "fakeram7_64x256"])
+    parser.add_argument("--lef", action="append", default=[], help="cell LEFs, for a second table of area by kind")
     args = parser.parse_args()
 
     macros = set(args.macro)
+    sizes = read_sizes(args.lef)
     columns = []
+    area_columns = []
     for name, path in args.stage:
         reader = read_verilog if path.endswith(".v") else read_def
-        columns.append((name, reader(path, macros)))
+        counts, areas = reader(path, macros, sizes)
+        columns.append((name, counts))
+        area_columns.append((name, areas))
 
     kinds = [kind for kind, _ in NAME_KINDS] + ["tie cell", "unnamed other"]
     rows = []
@@ -134,6 +162,17 @@ def main():
                 for _, counts in columns]
     rows.append(["standard cells without taps and fill"] + standard)
     print(table(["kind"] + [name for name, _ in columns], rows))
+
+    if sizes:
+        rows = []
+        for kind in kinds:
+            if kind != "macro" and any(areas[kind] for _, areas in area_columns):
+                rows.append([kind] + [f"{areas[kind]:.1f}" for _, areas in area_columns])
+        standard = [sum(area for kind, area in areas.items() if kind not in ("macro", "fill", "tap and end cap"))
+                    for _, areas in area_columns]
+        rows.append(["standard cells without taps and fill"] + [f"{area:.1f}" for area in standard])
+        print()
+        print(table(["area (um2)"] + [name for name, _ in area_columns], rows))
 
     if args.log:
         logs = [(name, read_log(path)) for name, path in args.log]

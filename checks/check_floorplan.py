@@ -148,7 +148,11 @@ def read_def(path):
         match = re.search(r"- (\S+)(.*)", item, re.S)
         if match:
             design["specialnets"].append((unescape(match.group(1)), set(re.findall(r"(?:ROUTED|NEW) (M\d+)", match.group(2)))))
+    design["routing_blockages"] = []
     for item in section("BLOCKAGES").split(";"):
+        layer = re.search(r"- LAYER (\S+)(?:.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item, re.S)
+        if layer:
+            design["routing_blockages"].append((layer.group(1), tuple(int(v) for v in layer.groups()[1:])))
         match = re.search(r"- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item, re.S)
         if match:
             owner = re.search(r"\+ COMPONENT (\S+)", match.group(1))
@@ -406,6 +410,20 @@ def main():
     if len(names) == 5:
         check(all("data" in n for n in names[1] + names[2]), "data memories are not the second and third columns")
         check(all("weight" in n for n in names[3] + names[4]), "weight memories are not the fourth and fifth columns")
+
+    # TRANSPOSE SLITS
+    # Each slit between stacked transposes is closed below M5 over its whole height, from the
+    # column's back edge to the pin edge's inset.
+    transposes = sorted((placed_box(c, masters, units) for c in macros.values() if c["master"] == "fakeram7_64x256"),
+                        key=lambda box: box[1])
+    inset = round(float(settings["transpose_slit_inset"]) * units)
+    end_inset = round(float(settings["transpose_slit_end_inset"]) * units)
+    for below, above in zip(transposes, transposes[1:]):
+        for layer in MACRO_BLOCKED_LAYERS:
+            covered = any(name == layer and rect[0] <= below[0] and rect[2] >= below[2] - inset and
+                          rect[1] <= below[3] + end_inset and rect[3] >= above[1] - end_inset
+                          for name, rect in design.get("routing_blockages", []))
+            check(covered, "slit at y %.2f um is not closed on %s" % (below[3] / units, layer))
 
     # UNITS ALONG THE DATA FLOW
     # Half or more of each unit's registers stand where the floorplan puts the unit: the

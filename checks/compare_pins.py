@@ -204,11 +204,75 @@ def compare(reference, other):
     return differences
 
 
+# EDGES AND ORDER
+# A pin's edge is the outline edge that its shapes touch, and its place along that edge the
+# centre of its shapes. Pins of one layer on one edge must not overlap.
+def edge_places(macro):
+    width, height = macro["size"]
+    places = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        shapes = [shape for port in pin["ports"] for shape in port if shape[1] == "RECT"]
+        if not shapes:
+            raise LefError(f"pin {name} has no rectangle")
+        edges = set()
+        for layer, kind, (x1, y1, x2, y2) in shapes:
+            for edge, touches in (("west", x1 == 0), ("east", x2 == width), ("south", y1 == 0), ("north", y2 == height)):
+                if touches:
+                    edges.add(edge)
+        if len(edges) != 1:
+            raise LefError(f"pin {name} touches the edges {sorted(edges) or 'none'}")
+        edge = edges.pop()
+        along = 0 if edge in ("west", "east") else 1
+        spans = [(coordinates[1 - along], coordinates[3 - along]) for _, _, coordinates in shapes]
+        low = min(span[0] for span in spans)
+        high = max(span[1] for span in spans)
+        places[name] = (edge, tuple(sorted({shape[0] for shape in shapes})), low, high)
+    return places
+
+
+def compare_order(reference, other):
+    scale, reference_macros = reference
+    other_scale, other_macros = other
+    differences = []
+    if scale != other_scale or set(reference_macros) != set(other_macros):
+        return [f"database units or macros differ ({sorted(reference_macros)} against {sorted(other_macros)})"]
+    for name in sorted(reference_macros):
+        first, second = edge_places(reference_macros[name]), edge_places(other_macros[name])
+        if set(first) != set(second):
+            differences.append(f"macro {name}: pins {sorted(set(first) ^ set(second))[:5]} are in one view only")
+            continue
+        for pin in sorted(first):
+            if first[pin][:2] != second[pin][:2]:
+                differences.append(f"pin {pin}: {first[pin][0]} {'/'.join(first[pin][1])} against "
+                                   f"{second[pin][0]} {'/'.join(second[pin][1])}")
+        # Pins of the two layers of an edge may share a place, so the order is taken on each layer.
+        for edge in ("west", "east", "north", "south"):
+            for layer in sorted({place[1] for place in first.values() if place[0] == edge}):
+                order = [pin for pin in sorted(first, key=lambda p: (first[p][2], p)) if first[pin][:2] == (edge, layer)]
+                other_order = [pin for pin in sorted(second, key=lambda p: (second[p][2], p)) if second[pin][:2] == (edge, layer)]
+                if order != other_order:
+                    index = next((i for i, (a, b) in enumerate(zip(order, other_order)) if a != b), min(len(order), len(other_order)))
+                    differences.append(f"{edge} edge, {'/'.join(layer)}: order differs from place {index} "
+                                       f"({order[index:index + 2]} against {other_order[index:index + 2]})")
+                line = [second[pin] for pin in other_order]
+                for before, after in zip(line, line[1:]):
+                    if after[2] < before[3]:
+                        differences.append(f"{edge} edge: two {'/'.join(layer)} pins overlap at {after[2] / scale:g}")
+        if not differences:
+            print("pin order: " + ", ".join(
+                f"{edge} {sum(1 for place in second.values() if place[0] == edge)}" for edge in ("west", "east", "north", "south")))
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(description="pins and outline of an abstract LEF against a reference LEF")
     parser.add_argument("reference", help="LEF whose pins are the reference")
     parser.add_argument("lef", help="LEF to compare with it")
     parser.add_argument("--show", type=int, default=20, help="differences printed at most")
+    parser.add_argument("--order", action="store_true",
+                        help="compare only each pin's edge, layer and order along its edge, for another outline")
     arguments = parser.parse_args()
 
     views = []
@@ -222,7 +286,11 @@ def main():
             print(f"pins: FAIL, cannot parse {path}: {error}")
             return 1
 
-    differences = compare(*views)
+    try:
+        differences = compare_order(*views) if arguments.order else compare(*views)
+    except LefError as error:
+        print(f"pins: FAIL, {error}")
+        return 1
     pins = sum(len(macro["pins"]) for macro in views[0][1].values())
     if differences:
         for line in differences[:arguments.show]:
@@ -232,6 +300,9 @@ def main():
         count = f"{len(differences)} difference" + ("s" if len(differences) > 1 else "")
         print(f"pins: FAIL, {count} from the {pins} pins and outline of {arguments.reference}")
         return 1
+    if arguments.order:
+        print(f"pins: PASS, the {pins} pins of {arguments.lef} stand on the edges, layers and in the order of {arguments.reference}")
+        return 0
     print(f"pins: PASS, {pins} pins and the outline of {arguments.lef} equal those of {arguments.reference}")
     return 0
 

@@ -85,15 +85,17 @@ puts [format "array band %.2f um, east band %.2f um" $array_band [expr {$core_ux
 # The gaps between stacked transpose macros are too narrow for the ingress bus, and
 # nets routed through them crowd the packer channel at their ends. Routing below M5
 # is closed there, so the bus crosses the column on M6.
-# The closure stops short of the macros' edges, so that it keeps spacing to their pins.
+# The closure stops short of the macros' pin edge, so that it keeps spacing to their pins, and
+# short of their ends by a setting of its own, since a slit narrower than A0's needs no room there.
 set tech [ord::get_db_tech]
 set inset [dbu $transpose_slit_inset]
+set end_inset [dbu $transpose_slit_end_inset]
 foreach lower [lrange $transpose 0 end-1] upper [lrange $transpose 1 end] {
   set below [$lower getBBox]
   set above [$upper getBBox]
   foreach layer $transpose_slit_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [$below xMin] [expr {[$below yMax] + $inset}] [expr {[$below xMax] - $inset}] [expr {[$above yMin] - $inset}]
+      [$below xMin] [expr {[$below yMax] + $end_inset}] [expr {[$below xMax] - $inset}] [expr {[$above yMin] - $end_inset}]
   }
 }
 

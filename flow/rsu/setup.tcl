@@ -49,6 +49,7 @@ set array_band_min 68.1              ;# every cell placed in the band, at the pl
 set transpose_gap 2.16               ;# two row halos, so no row is left between them
 set transpose_slit_layers {M1 M2 M3 M4}
 set transpose_slit_inset 0.288       ;# um, six M4 pitches
+set transpose_slit_end_inset 0.288   ;# um, from the macros' ends
 set store_gap 23.76                  ;# between stacked store macros, derived in the specification
 set store_pairs {data facing weight facing}  ;# or back_to_back, the outer column facing away from the band
 set pair_gap 0.0                     ;# between a back-to-back pair's columns

@@ -1,3 +1,6 @@
+# TIMING CORNERS
+set modes {func constraints/rsu_compact/func.sdc shift constraints/rsu_compact/shift.sdc}
+
 # FLOORPLAN
 # The die is at most 90% of the 1.0 GHz part's at 1.25:1, so the core is fixed at
 # 722 rows of 4,514 sites (243.756 x 194.940 um) and the die at 249.156 x 199.260 um
@@ -13,6 +16,7 @@ set target_utilization 0.624
 set store_pairs {data back_to_back weight facing}
 set pair_gap 2.16                    ;# two back halos, so no row is left between the columns
 set transpose_gap 0.72               ;# 46.8 + 0.72 is a whole number of 2.16 um steps
+set transpose_slit_end_inset 0.0     ;# closed from macro to macro, since their pins face east only
 
 # CHANNELS, WEST TO EAST
 set ingress_band 8.64
