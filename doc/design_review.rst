@@ -186,3 +186,38 @@ The 1.2 GHz speed grade changes no architecture: its RTL, memories, floorplan, g
 A0's, and only constraints and layout settings differ (RSU specification, 1.2 GHz speed grade). It was therefore
 not reviewed again. Its risks were worked through in its run record instead: the column inputs' 253 ps inside the
 block, the hold of scan hops under the 10 ps rule, and the routing at the inner weight column's pin edge.
+
+Compact derivative
+------------------
+
+The compact derivative (RSU specification, compact derivative) keeps the RTL, memories, clocks and pins of A0
+and changes the outline and the floorplan. The plan for it was reviewed against the requirements, the released
+floorplan's derivation and the derivative's limits, with the arithmetic redone (C1, C2). The chosen floorplan
+was then reviewed against the data flow before its first full layout, in the same way (C3 and later).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A0's macro order cannot reach the outline. In a core of about 243.7 x 194.9 um the released columns and
+       channels take 186.5 um of width and leave a 57.2 um band, where the band's 8,100 um2 of cells need
+       71.7 um at 0.62.
+     - serious
+     - The floorplan is redesigned for the width: the data pair back to back, narrower port bands and weight
+       channel, the band placed at 0.60. A0's order in the new die overflowed global routing by 12 tracks
+       with its band at 57.2 um.
+     - runs/compact.rst, floorplan candidates; floorplan check (CI)
+   * - C2
+     - Running the configurations side by side can change the released layouts, since a placement at another
+       thread count is another placement.
+     - serious
+     - A0, B0 and the grade keep their released thread counts (4 to placement, 8 after), and make signoff
+       runs the configurations in three lanes, each with its own folders and counts. The derivative runs on
+       4 threads throughout.
+     - runs/signoff.rst, release 1.2: the sha256 of A0's netlist and DEF and of B0's and the grade's DEFs

@@ -630,10 +630,9 @@ Pins
      - none
      - 0
 
-Pins alternate between their two layers along the edge and stand at least 0.5 um apart, so that each bus
-spreads along its edge (389 pins take about 195 um of the 210 um east edge) and its nets cross the store
-columns over their whole height rather than at the centre. That is about 1 um on each layer, far above the M4
-and M6 track pitch.
+Pins of one layer stand at least 0.5 um apart, and the pins of an edge's two layers share places, so that
+each bus spreads along its edge. In A0 the east edge's 389 pins take 101 um (51.6 to 152.4 um) of the 210 um
+edge, the west edge's 259 pins 130 um (56.3 to 185.8 um). That is far above the M4 and M6 track pitch.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -906,3 +905,149 @@ called for:
   an input port, and routes the touched nets again. The 10 ps leave about 7 ps in sign-off, room for timing
   of the whole chip with the block's netlist and parasitics; a port path's hold is its minimum input delay,
   and a buffer there would spend the column inputs' setup.
+
+Compact derivative
+------------------
+
+The compact derivative is the 1.0 GHz block in a smaller outline for the sixteen instances of the accelerator,
+whose die cost the outline sets. It keeps A0's RTL, netlist, clocks, port budgets and pin edges, and is signed
+off at the chip's current rules, B0's. Its configuration is rsu_compact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - A0
+     - Compact derivative
+   * - die
+     - 262.764 x 210.060 um (55,196 um2)
+     - 249.156 x 199.260 um (49,647 um2, 89.9%)
+   * - core
+     - 257.364 x 205.740 um
+     - 243.756 x 194.940 um (722 rows of 4,514 sites)
+   * - starting utilization
+     - 56.02%
+     - 62.42%
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - data slew
+     - 150 ps
+     - 110 ps
+   * - netlist, clocks, port budgets, pin edges
+     - as above
+     - A0's
+
+Outline
+~~~~~~~
+
+The die is at most 90% of A0's at 1.25:1, which gives at most 249.19 x 199.35 um. With A0's margins (2.70 um in
+x and 2.16 um in y) the core takes whole rows and sites below that, 722 rows and 4,514 sites. Utilization is
+measured as in A0, just after the scan swap: (12,202 + 17,460) / 47,518 um2 = 62.42%.
+
+The transpose column stacks four 46.8 um macros 0.72 um apart (189.36 um), centred, since with A0's 2.16 um
+slits (193.68 um) it would fit only flush with the core's ends. 46.8 + 0.72 um is a whole number of 2.16 um
+steps, so every macro keeps its pins on the M4 tracks. Each macro's 1.08 um row halo still leaves no row in a
+slit, and the slits stay closed below M5. The store columns (2 x 84 + 23.76 = 191.76 um) fit as in A0.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+A0's columns and channels take 186.5 um of the core's width and leave a 57.2 um band, where the band's
+8,000 um2 of cells need 66 um at 0.62. The derivative therefore turns the data pair back to back and narrows
+the port bands. West to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Band, west to east
+     - Width (um)
+     - A0 (um)
+     - Contents and derivation
+   * - ingress
+     - 8.64
+     - 12.96
+     - column ingress registers in a 6.48 um strip, 335 um2 at 0.20, and the transposes' 1.08 um halo
+   * - transpose column
+     - 33.25
+     - 33.25
+     - MY, pins facing east
+   * - packer channel
+     - 36.72
+     - 34.56
+     - the packer and the outer data banks' request and read registers (2,860 um2 at 0.40), the transposes'
+       8.15 um and the outer data column's 2.32 um pin keep-outs; set by the vertical layers along the
+       transposes' pin edge
+   * - data, outer column
+     - 16.72
+     - 16.72
+     - banks 0 and 1, R0, pins facing west into the packer channel
+   * - gap
+     - 2.16
+     - 8.64
+     - two back halos, no row
+   * - data, inner column
+     - 16.72
+     - 16.72
+     - banks 2 and 3, MY, pins facing east into the band
+   * - array band
+     - 69.11
+     - 70.98
+     - 7,970 um2 of cells at 0.59, minimum 66.4 um (8,030 um2 at 0.62)
+   * - weight, inner column
+     - 16.72
+     - 16.72
+     - banks 0 and 1, R0, pins facing west into the band
+   * - weight channel
+     - 7.56
+     - 10.80
+     - the outer weight banks' registers (520 um2 at 0.35), their 2.32 um keep-out and the inner column's
+       1.08 um halo
+   * - weight, outer column
+     - 16.72
+     - 16.72
+     - banks 2 and 3, R0, pins facing west into the weight channel
+   * - east
+     - 19.44
+     - 19.44
+     - challenge and result registers in a 6.48 um strip, and the room that the nets into the strip need
+
+With the data pair back to back, the outer data banks' read buses cross both data columns on M6 to the band,
+as the inner banks' write buses already did in A0, and the packer reaches the outer banks without crossing a
+column. The weight pair stays as in A0. Back to back, its outer banks' buses and the 389 east nets crossed both
+weight columns on M6, and global routing overflowed there (runs/compact.rst). The east band keeps A0's width,
+because at 17.28 and 16.2 um the nets into its strip overflowed, as they did in A0 at 12.96 um.
+
+Every width comes from a candidate judged at placement and global route, and runs/compact.rst gives the
+figures of each. The floorplan check holds the derivative to this order and orientation, to its utilization
+and to a band density of at most 0.62.
+
+Pins
+~~~~
+
+The pins are A0's on the same edges, in the same order on each layer and on the same layers. Each pin's centre
+moves to the same fraction of its edge in the smaller die, on the nearest track of its layer, so pins of one
+layer stand about 0.47 um apart. The east edge's 389 pins take 48.9 to 144.6 um of the 199.26 um edge and the
+west edge's 259 pins 53.4 to 176.3 um, so the edges keep room beyond A0's spread. The chip team takes the
+positions from the derivative's LEF, and a project check holds its pins to A0's edges, layers and order.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps A0's layers, widths and pitches. The bumps keep their 50 um grid from 12.5 um, which gives the
+smaller die 20 pads of each rail, as in A0, each given to sign-off as twelve feed points on three M9 straps.
+The SRAMs draw 72 mW on 10% less area, so the IR check at the workload's power judges the grid.
+
+Layout
+~~~~~~
+
+- Timing-driven global placement keeps none of its own buffers. In A0 it left 18,202 inverter and buffer
+  pairs (1,159 um2) that the later repairs did not need (runs/compact.rst, cell account).
+- Global placement aims at a density of 0.60 (A0: 0.62), which spreads the band, whose vertical layers
+  overflowed at 0.62. The router keeps one more M3 track in twenty than the grade (cut 0.25).
+- Hold is repaired as in the grade: to 2 ps past the 10 ps uncertainty, with no padding of ends that meet it, and
+  a last stage on the routed database that keeps 10 ps at ends launched inside the block and 3 ps at ends
+  launched at an input port.
+- Every stage runs on 4 threads.
