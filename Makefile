@@ -51,7 +51,7 @@ include tools/grade.mk
 include tools/compact.mk
 
 # SIGN-OFF
-.PHONY: check early signoff signoff-a0-b0 signoff-b0 ci
+.PHONY: check early signoff signoff-b0 ci
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check
 
@@ -60,21 +60,39 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j 4 --out build/signoff/early
 
 # Every result from the committed files: netlists and their proofs, layouts to GDS, the views, then the
-# sign-off command and the project's own checks for each configuration. The configurations run side by
-# side in three lanes, each with its own folders: A0 then B0 (the ECO starts from A0's routed database
-# and reads A0's sign-off), the 1.2 GHz grade, and the compact derivative. Every layout keeps its own
-# pinned thread counts. In each lane the checks run even when the command fails, and the target fails
-# if any lane failed.
-SIGNOFF_LANES ?= 3
+# sign-off command and the project's own checks for each configuration. The configurations run in two
+# lanes side by side, so that at most two sign-off runs share the memory: A0 then B0 (the ECO starts from
+# A0's routed database and reads A0's sign-off), and the compact derivative then the 1.2 GHz grade. The
+# grade's layout is built beside them once A0's routed database stands. Every layout keeps its own folders
+# and pinned thread counts. Each lane writes its status; in each the checks run even when the command
+# fails, and the target fails if any lane failed or did not run.
+LANE_DIR := build/signoff/lanes
 signoff: synth equivalence $(LAYOUT_DIR)/pdn.def
-	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES) --output-sync=line signoff-a0-b0 grade-signoff compact-signoff || status=1; \
+	@rm -rf $(LANE_DIR); mkdir -p $(LANE_DIR); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=line lane-a0-b0 lane-compact lane-grade; \
+	status=0; for lane in a0-b0 compact grade-build grade; do \
+	  result=$$(cat $(LANE_DIR)/$$lane 2>/dev/null || echo "not run"); echo "lane $$lane: $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes in the lanes, status $$status"; exit $$status
 
-# A0, then B0. The bump feed points that sign-off compares with the committed copy come from the grid stage.
-signoff-a0-b0: synth equivalence gds views $(LAYOUT_DIR)/power_sources.toml
+.PHONY: lane-a0-b0 lane-compact lane-grade-build lane-grade
+lane-a0-b0: synth equivalence gds views $(LAYOUT_DIR)/power_sources.toml
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=$$?; $(MAKE) checks || status=1; \
-	  $(MAKE) signoff-b0 || status=1; exit $$status
+	  $(MAKE) signoff-b0 || status=1; echo $$status > $(LANE_DIR)/a0-b0
+
+# The derivative's second make reads the copy of A0's netlist that this make writes.
+lane-compact: $(COMPACT_NETLIST) equivalence $(COMPACT_PIN_SOURCE)
+	status=0; $(COMPACT_MAKE) gds views $(COMPACT_LAYOUT_DIR)/power_sources.toml || status=1; \
+	  if [ $$status = 0 ]; then $(COMPACT_SIGNOFF_STEP); fi; echo $$status > $(LANE_DIR)/compact
+
+lane-grade-build: grade-synth grade-equivalence $(GRADE_PIN_SOURCE) | $(LAYOUT_DIR)/final.odb
+	status=0; $(GRADE_MAKE) gds views $(GRADE_LAYOUT_DIR)/power_sources.toml || status=1; \
+	  echo $$status > $(LANE_DIR)/grade-build
+
+lane-grade: lane-grade-build lane-compact
+	status=$$(cat $(LANE_DIR)/grade-build); if [ $$status = 0 ]; then $(GRADE_SIGNOFF_STEP); fi; \
+	  echo $$status > $(LANE_DIR)/grade
 
 # B0: the ECO on the routed A0 database and its views, then the command on B0's own configuration
 # and the own checks on B0. A0's sign-off must have run first, since round 1 reads its parasitics.

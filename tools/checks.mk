@@ -110,8 +110,9 @@ PINS_REFERENCE_LEF ?= build/views/rsu.lef
 PINS_LEF ?= build/rsu_1200/views/rsu.lef
 
 .PHONY: check-pins
+PINS_OPTIONS ?=
 check-pins:
-	python3 checks/compare_pins.py $(PINS_REFERENCE_LEF) $(PINS_LEF)
+	python3 checks/compare_pins.py $(PINS_OPTIONS) $(PINS_REFERENCE_LEF) $(PINS_LEF)
 
 # PROBE BUILD
 # The testbench with the metastability model at every synchronizer and the watch on the

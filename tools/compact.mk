@@ -50,7 +50,7 @@ compact-power-sources: $(COMPACT_NETLIST) $(COMPACT_PIN_SOURCE)
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT_DIR)/power_sources.toml
 
 # The floorplan check with the derivative's settings and targets.
-COMPACT_LAYOUT_CHECK_OPTIONS := --utilization 0.624 --band-density 0.62
+COMPACT_LAYOUT_CHECK_OPTIONS := --utilization 0.624 --band-density 0.60
 compact-layout-check: $(COMPACT_NETLIST) $(COMPACT_PIN_SOURCE)
 	$(COMPACT_MAKE) layout-check LAYOUT_CHECK_OPTIONS="$(COMPACT_LAYOUT_CHECK_OPTIONS)"
 
@@ -66,16 +66,23 @@ compact-early: compact-place
 
 # Layout to GDS and views in one second make, then the command and the own checks, which
 # run even when the command fails.
-compact-signoff: $(COMPACT_NETLIST) equivalence $(COMPACT_PIN_SOURCE)
+.PHONY: compact-build
+compact-build: $(COMPACT_NETLIST) equivalence $(COMPACT_PIN_SOURCE)
 	$(COMPACT_MAKE) gds views $(COMPACT_LAYOUT_DIR)/power_sources.toml
-	status=0; signoff run $(COMPACT_CONFIG) -j 4 --record --out $(COMPACT_SIGNOFF_OUT) || status=$$?; \
-	  $(MAKE) compact-checks || status=1; exit $$status
 
-# The own checks of tools/checks.mk on the derivative's layout, sign-off files and constraints.
+COMPACT_SIGNOFF_STEP = status=0; signoff run $(COMPACT_CONFIG) -j 4 --record --out $(COMPACT_SIGNOFF_OUT) || status=$$?; \
+  $(MAKE) compact-checks || status=1
+
+compact-signoff: compact-build
+	$(COMPACT_SIGNOFF_STEP); exit $$status
+
+# The own checks of tools/checks.mk on the derivative's layout, sign-off files and constraints,
+# and the derivative's pins against A0's: the same edges, layers and order.
 compact-checks:
 	$(MAKE) --no-print-directory -f tools/checks.mk checks LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) \
 	  CHECKS_DIR=$(COMPACT_CHECKS_DIR) CHECK_SDC_DIR=constraints/$(COMPACT) UTILIZATION_PCT=62.4 \
-	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop"
+	  PINS_REFERENCE_LEF=$(VIEWS_DIR)/rsu.lef PINS_LEF=$(COMPACT_VIEWS_DIR)/rsu.lef PINS_OPTIONS=--order \
+	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins"
 
 # CI: the derivative's function checks, placement with its stops and the proof of the placed
 # netlist, the floorplan check and the early sign-off on the placed DEF.

@@ -58,10 +58,15 @@ grade-early: grade-place
 # The netlist and its proof, layout to GDS and views in one second make (so that make -j never
 # runs two of them on one folder), then the command and the own checks, which run even when the
 # command fails.
-grade-signoff: grade-synth grade-equivalence $(GRADE_PIN_SOURCE)
+.PHONY: grade-build
+grade-build: grade-synth grade-equivalence $(GRADE_PIN_SOURCE)
 	$(GRADE_MAKE) gds views $(GRADE_LAYOUT_DIR)/power_sources.toml
-	status=0; signoff run $(GRADE_CONFIG) -j 4 --record --out $(GRADE_SIGNOFF_OUT) || status=$$?; \
-	  $(MAKE) grade-checks || status=1; exit $$status
+
+GRADE_SIGNOFF_STEP = status=0; signoff run $(GRADE_CONFIG) -j 4 --record --out $(GRADE_SIGNOFF_OUT) || status=$$?; \
+  $(MAKE) grade-checks || status=1
+
+grade-signoff: grade-build
+	$(GRADE_SIGNOFF_STEP); exit $$status
 
 # The own checks of tools/checks.mk on the grade's layout, sign-off files and constraints,
 # and the grade's pins against A0's.
