@@ -73,69 +73,56 @@ if {$part eq "timing"} {
   exit
 }
 
-# CONSTRAINTS OF ONE MODE
-# The mode's committed file is read after the tree with every corner loaded, so that each
-# port delay counts from one register clock pin that sits near the mean arrival at all of
-# them. The writer keeps that pin as -reference_pin. The session is the sign-off timer's,
-# on the final DEF. That timer passes no clock through a clock gate whose test enable is
-# held at 1, so it never picks a pin behind such a gate, which would leave every port that
-# names it untimed in shift mode.
+# CONSTRAINTS OF ONE MODE AT ONE CORNER
+# The mode's committed file is read after the tree with one corner loaded, as sign-off reads
+# it, so that each port delay counts from the register clock pin that sign-off picks at that
+# corner. The writer keeps that pin as -reference_pin. The session is the sign-off timer's, on
+# the final DEF, and loads the corner as the check below does. That timer passes no clock
+# through a clock gate whose test enable is held at 1, so it never picks a pin behind such a
+# gate, which would leave every port that names it untimed in shift mode.
 if {$part eq "constraints"} {
-  set_thread_count $thread_count
+  set_thread_count 1
   set mode $::env(VIEW_MODE)
-  set tags $::env(VIEW_CORNERS)
-  foreach tag $tags {
-    set corner_tag($tag) $tag
-  }
-  define_corners {*}$tags
-  foreach tag $tags {
-    foreach lib [liberty_files $tag] {
-      read_liberty -corner $tag $lib
-    }
+  set tag $::env(VIEW_CORNER)
+  set corner_tag(view) $tag
+  foreach lib [liberty_files view] {
+    read_liberty $lib
   }
   read_physical
   read_def [layout_dir]/final.def
-  foreach tag $tags {
-    read_spef -corner $tag $views/${design}_$tag.spef
-  }
+  read_spef $views/${design}_$tag.spef
   set ::clock_tree_built 1
   read_constraints $::env(VIEW_SDC)
-  write_sdc -no_timestamp -digits 6 $views/$mode.written.sdc
+  set written $views/${mode}_$tag.written.sdc
+  write_sdc -no_timestamp -digits 6 $written
 
-  # The writer names the first corner's library in set_driving_cell, which a session of
-  # another corner lacks, so the name is dropped and each corner finds the cell in its own
-  # library. It also repeats each macro derate once a corner, which is kept once.
+  # The writer names the library of the driving cell, which is dropped, so that a session
+  # that loads the corner's libraries under other names still finds the cell.
   set lines [list \
-    "# $design $mode mode after the clock tree, written from $::env(VIEW_SDC). Times in ps, loads in fF." \
-    "# Port delays count from the register clock pin named by -reference_pin, which sits near the mean clock arrival at [join [lrange $tags 0 end-1] {, }] and [lindex $tags end]." \
+    "# $design $mode mode at $tag after the clock tree, written from $::env(VIEW_SDC). Times in ps, loads in fF." \
+    "# For timing at $tag only. Port delays count from the register clock pin named by -reference_pin, the one nearest the mean clock arrival at $tag." \
     "set_units -time ps -capacitance fF"]
-  foreach line [split [read_text $views/$mode.written.sdc] \n] {
+  foreach line [split [read_text $written] \n] {
     if {[string match set_driving_cell* $line]} {
       regsub { -library \S+} $line {} line
-    }
-    if {[string match set_timing_derate* $line]} {
-      if {[info exists written($line)]} {
-        continue
-      }
-      set written($line) 1
     }
     lappend lines $line
   }
   set text [join $lines \n]
   set faults [standalone_faults $text]
   if {[llength $faults]} {
-    error "$mode view: [join $faults {, }]"
+    error "$mode $tag view: [join $faults {, }]"
   }
-  set out [open $views/$mode.sdc w]
+  set out [open $views/${mode}_$tag.sdc w]
   puts -nonewline $out $text
   close $out
-  file delete $views/$mode.written.sdc
+  file delete $written
   exit
 }
 
 # STANDALONE CHECK OF ONE MODE AND CORNER
 # A fresh session reads the final DEF, the corner's libraries and the view's parasitics,
-# then either the committed file of the mode or its view. It writes the worst slack of the
+# then either the committed file of the mode or the mode's view of that corner. It writes the worst slack of the
 # block and, for each group of paths that a port delay or an exception decides, the worst
 # slack at every endpoint of the group. The view is read with source disabled and without
 # the tree flag, so that it can reach nothing outside itself.
@@ -216,9 +203,9 @@ if {$part eq "check"} {
 
   # REFERENCE PINS
   # A port path starts or ends at its reference pin's late arrival in setup and its early
-  # arrival in hold. Where the view and the committed file name different pins, their port
-  # paths differ by the difference of those arrivals, so both are recorded. The arrivals
-  # are read after the paths, because reading one before the design is timed crashes the timer.
+  # arrival in hold, so each clock's pin and its arrivals are recorded for the comparison.
+  # The arrivals are read after the paths, because reading one before the design is timed
+  # crashes the timer.
   if {$standalone} {
     set text [read_text $sdc]
   } else {
@@ -230,6 +217,9 @@ if {$part eq "check"} {
   set pattern {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
   foreach {match clock name} [regexp -all -inline -- $pattern $text] {
     if {[dict exists $references $clock]} {
+      if {[lindex [dict get $references $clock] 0] ne $name} {
+        error "$sdc: $clock has two reference pins, [lindex [dict get $references $clock] 0] and $name"
+      }
       continue
     }
     set pin [get_pins $name]
@@ -251,8 +241,8 @@ if {$part eq "check"} {
 }
 
 # COMPARISON
-# Paths that no port delay decides must time alike. A port path may differ by as much as the
-# reference pins' arrivals differ, and the tolerance covers the rest.
+# Each view was written at the corner where it is timed, so it must count from the committed
+# file's reference pins there, and every path must time alike within the tolerance.
 proc worst {slacks} {
   if {![dict size $slacks]} {
     return none
@@ -262,10 +252,9 @@ proc worst {slacks} {
 
 if {$part eq "compare"} {
   set tolerance $::env(VIEW_TOLERANCE_PS)
-  set port_groups {setup hold input_setup input_hold output_setup output_hold scan_in_setup}
   set failures {}
   set largest 0.0
-  set rows [list [format "%-6s %-6s %-24s %9s %10s %10s %10s %8s" mode corner paths endpoints committed view difference allowed]]
+  set rows [list [format "%-6s %-6s %-24s %9s %10s %10s %10s" mode corner paths endpoints committed view difference]]
   set pins [list [format "%-6s %-6s %-8s %-56s %-56s %7s %7s" mode corner clock "view reference pin" "committed reference pin" early late]]
   foreach mode $::env(VIEW_MODES) {
     foreach tag $::env(VIEW_CORNERS) {
@@ -288,14 +277,14 @@ if {$part eq "compare"} {
       if {![dict size $expected_pins] || [lsort [dict keys $expected_pins]] ne [lsort [dict keys $found_pins]]} {
         error "$mode $tag: the reference pins name different clocks"
       }
-      set shift 0.0
       dict for {clock expected} $expected_pins {
         lassign $expected expected_name expected_early expected_late
         lassign [dict get $found_pins $clock] found_name found_early found_late
-        set early [expr {$found_early - $expected_early}]
-        set late [expr {$found_late - $expected_late}]
-        set shift [expr {max($shift, abs($early), abs($late))}]
-        lappend pins [format "%-6s %-6s %-8s %-56s %-56s %7.3f %7.3f" $mode $tag $clock $found_name $expected_name $early $late]
+        if {$found_name ne $expected_name} {
+          lappend failures "$mode $tag $clock: the view counts from $found_name, the committed file from $expected_name"
+        }
+        lappend pins [format "%-6s %-6s %-8s %-56s %-56s %7.3f %7.3f" $mode $tag $clock $found_name $expected_name \
+          [expr {$found_early - $expected_early}] [expr {$found_late - $expected_late}]]
       }
 
       dict for {group expected} $committed {
@@ -303,7 +292,6 @@ if {$part eq "compare"} {
           continue
         }
         set found [dict get $view $group]
-        set allowed [expr {$group in $port_groups ? $shift + $tolerance : $tolerance}]
         set difference 0.0
         foreach endpoint [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
           if {![dict exists $expected $endpoint] || ![dict exists $found $endpoint]} {
@@ -312,13 +300,13 @@ if {$part eq "compare"} {
           }
           set gap [expr {abs([dict get $found $endpoint] - [dict get $expected $endpoint])}]
           set difference [expr {max($difference, $gap)}]
-          if {$gap > $allowed} {
+          if {$gap > $tolerance} {
             lappend failures "$mode $tag $group $endpoint: [dict get $expected $endpoint] against [dict get $found $endpoint]"
           }
         }
         set largest [expr {max($largest, $difference)}]
-        lappend rows [format "%-6s %-6s %-24s %9d %10s %10s %10.3f %8.3f" $mode $tag $group [dict size $expected] \
-          [worst $expected] [worst $found] $difference $allowed]
+        lappend rows [format "%-6s %-6s %-24s %9d %10s %10s %10.3f" $mode $tag $group [dict size $expected] \
+          [worst $expected] [worst $found] $difference]
       }
     }
   }
@@ -326,9 +314,9 @@ if {$part eq "compare"} {
   lappend rows "" "Arrival of the view's reference pin less the committed file's, in ps" {*}$pins
   if {[llength $failures]} {
     lappend rows "" {*}[lrange $failures 0 19]
-    set verdict "FAIL, [llength $failures] endpoints differ from the committed files by more than allowed or are timed in one only"
+    set verdict "FAIL, [llength $failures] reference pins or endpoints differ from the committed files or are timed in one only"
   } else {
-    set verdict "PASS, every endpoint of $groups groups as the committed files within $tolerance ps beyond the reference pins' difference"
+    set verdict "PASS, every endpoint of $groups groups as the committed files within $tolerance ps, from the same reference pins"
   }
   lappend rows "sdc views: $verdict, the largest difference [format %.3f $largest] ps"
   set out [open $::env(VIEW_CHECK_REPORT) w]
