@@ -97,19 +97,20 @@ $(eval $(call gds_rules,$(LAYOUT_DIR)))
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_SDC_TOOL ?= openroad -no_splash -no_init -threads 4 -exit
+VIEW_SDC_TOOL ?= openroad -no_splash -no_init -threads 1 -exit
 VIEW_CHECK_TOOL ?= openroad -no_splash -no_init -threads 1 -exit
-# A port path of the view may differ from the committed file's by the difference of their
-# reference pins' arrivals, and any path by this much more.
-VIEW_TOLERANCE_PS := 0.5
+# Any path of a view may differ from the committed file's at the view's corner by this much.
+# The results carry 1e-6 ps, and every view of release 1.1's layouts timed exactly as its file.
+VIEW_TOLERANCE_PS := 0.001
 
 # $(call view_rules,LAYOUT,VIEWS,SDC,SDC_FILES)
 # Views of LAYOUT/final.odb in VIEWS, the timing models from the mode file SDC. Each mode's
 # constraints are written from the file of that name beside SDC, which sources others of
-# SDC_FILES, as one file that needs no other. openroad writes them from the final DEF with
-# every corner loaded, since laypnr picks reference pins behind clock gates, which OpenSTA
-# leaves unclocked in shift mode. openroad then times each view against its committed file,
-# one corner a session, and the views stand only if every endpoint agrees.
+# SDC_FILES, as one file a corner that needs no other (MODE_CORNER.sdc). openroad writes
+# them from the final DEF with that corner alone loaded, as sign-off reads the mode, since
+# laypnr picks reference pins behind clock gates, which OpenSTA leaves unclocked in shift
+# mode. openroad then times each view against its committed file at the view's corner, and
+# the views stand only if both count from the same reference pins and every endpoint agrees.
 define view_rules
 $(2)/rsu.lef $(2)/rsu.v &: $(1)/final.odb flow/views.tcl
 	@mkdir -p $(2)
@@ -120,16 +121,16 @@ $(2)/rsu_%.lib $(2)/rsu_%.spef &: $(1)/final.odb flow/views.tcl $(4)
 	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) LAYOUT_SDC=$(3) VIEW_PART=timing VIEW_CORNER=$$* \
 	  $$(LAYOUT_TOOL) -log $(2)/timing_$$*.log flow/views.tcl
 
-$(foreach mode,$(VIEW_MODES),$(2)/$(mode).sdc): $(2)/%.sdc: $(1)/final.def flow/views.tcl $(4) \
+$(call view_sdc_files,$(2)): $(2)/%.sdc: $(1)/final.def flow/views.tcl $(4) \
   $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).spef)
-	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=constraints VIEW_MODE=$$* VIEW_SDC=$(dir $(3))$$*.sdc \
-	  VIEW_CORNERS="$(VIEW_CORNERS)" $$(VIEW_SDC_TOOL) -log $(2)/constraints_$$*.log flow/views.tcl
+	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=constraints VIEW_MODE=$$(firstword $$(subst _, ,$$*)) \
+	  VIEW_CORNER=$$(lastword $$(subst _, ,$$*)) VIEW_SDC=$(dir $(3))$$(firstword $$(subst _, ,$$*)).sdc \
+	  $$(VIEW_SDC_TOOL) -log $(2)/constraints_$$*.log flow/views.tcl
 
-$(2)/sdc_check/%.view: $(foreach mode,$(VIEW_MODES),$(2)/$(mode).sdc) $(1)/final.def flow/views.tcl \
-  $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).spef)
+$(2)/sdc_check/%.view: $(2)/%.sdc $(1)/final.def flow/views.tcl $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).spef)
 	@mkdir -p $$(@D)
 	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=check VIEW_CHECK_KIND=view VIEW_CORNER=$$(lastword $$(subst _, ,$$*)) \
-	  VIEW_CHECK_SDC=$(2)/$$(firstword $$(subst _, ,$$*)).sdc VIEW_CHECK_RESULT=$$@ \
+	  VIEW_CHECK_SDC=$$< VIEW_CHECK_RESULT=$$@ \
 	  $$(VIEW_CHECK_TOOL) flow/views.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 
 $(2)/sdc_check/%.committed: $(4) $(1)/final.def flow/views.tcl $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).spef)
@@ -138,7 +139,7 @@ $(2)/sdc_check/%.committed: $(4) $(1)/final.def flow/views.tcl $(foreach corner,
 	  VIEW_CHECK_SDC=$(dir $(3))$$(firstword $$(subst _, ,$$*)).sdc VIEW_CHECK_RESULT=$$@ \
 	  $$(VIEW_CHECK_TOOL) flow/views.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 
-$(2)/sdc_check.rpt: flow/views.tcl $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+$(2)/sdc_check.rpt: flow/views.tcl tools/layout.mk $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(2)/sdc_check/$(mode)_$(corner).view $(2)/sdc_check/$(mode)_$(corner).committed))
 	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=compare VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) VIEW_CHECK_REPORT=$$@.tmp $$(VIEW_CHECK_TOOL) flow/views.tcl \
@@ -150,9 +151,10 @@ $(2)/rsu.gds: $(1)/final.gds
 	cp $$< $$@
 endef
 
+view_sdc_files = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/$(mode)_$(corner).sdc))
 view_files = $(2)/rsu.lef $(2)/rsu.v \
   $(foreach corner,$(VIEW_CORNERS),$(2)/rsu_$(corner).lib $(2)/rsu_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(2)/$(mode).sdc) $(2)/sdc_check.rpt $(2)/rsu.gds
+  $(call view_sdc_files,$(2)) $(2)/sdc_check.rpt $(2)/rsu.gds
 
 # A speed grade names its own constraint files.
 VIEW_SDC_FILES ?= $(wildcard constraints/*.sdc)
