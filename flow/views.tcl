@@ -18,6 +18,14 @@ proc standalone_faults {text} {
   return $faults
 }
 
+# A view or committed file that names a missing object fails the check.
+proc read_sdc_matched {sdc} {
+  tee -variable messages [list read_sdc $sdc]
+  if {[regexp {\[WARNING STA-[0-9]+\][^\n]* not found} $messages unmatched]} {
+    error "$sdc: $unmatched"
+  }
+}
+
 proc read_text {path} {
   set in [open $path]
   set text [read $in]
@@ -151,7 +159,7 @@ if {$part eq "check"} {
     proc source {args} {
       error "the view sources [lindex $args end]"
     }
-    read_sdc $sdc
+    read_sdc_matched $sdc
     rename source {}
     rename tcl_source source
     if {[info procs at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
@@ -163,7 +171,7 @@ if {$part eq "check"} {
     # after them is timed wrongly until they are read again.
     read_spef $spef
     set ::clock_tree_built 1
-    read_sdc $sdc
+    read_sdc_matched $sdc
     read_spef $spef
   }
 
