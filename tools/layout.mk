@@ -141,6 +141,7 @@ $(2)/sdc_check/%.committed: $(4) $(1)/final.def flow/views.tcl $(foreach corner,
 
 $(2)/sdc_check.rpt: flow/views.tcl tools/layout.mk $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(2)/sdc_check/$(mode)_$(corner).view $(2)/sdc_check/$(mode)_$(corner).committed))
+	@rm -f $$@
 	LAYOUT_DIR=$(1) VIEWS_DIR=$(2) VIEW_PART=compare VIEW_MODES="$(VIEW_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" \
 	  VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) VIEW_CHECK_REPORT=$$@.tmp $$(VIEW_CHECK_TOOL) flow/views.tcl \
 	  || { cat $$@.tmp 2>/dev/null; exit 1; }
