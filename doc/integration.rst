@@ -239,8 +239,8 @@ set_driving_cell.
      - Verilog netlist after scan insertion, with the 8 chains stitched
    * - rsu_SS.spef, rsu_TT.spef, rsu_FF.spef
      - parasitics at each corner
-   * - func.sdc, shift.sdc
-     - the block's constraints by mode, each standing alone (below)
+   * - func_SS.sdc, func_TT.sdc, func_FF.sdc, shift_SS.sdc, shift_TT.sdc, shift_FF.sdc
+     - the block's constraints by mode and corner, each standing alone (below)
 
 Timing in the views that passes through the SRAM macros rests on typical-only models derated by 10%, and is an
 estimate. So are the power and IR figures above.
@@ -248,9 +248,10 @@ estimate. So are the power and IR figures above.
 Constraints for the chip
 ------------------------
 
-Each configuration hands off two constraint files, func.sdc and shift.sdc, in its views folder. These two are all
-that a chip team reads for the block's constraints. Neither sources another file, and neither needs the sign-off
-tool or any variable of the session that reads it.
+Each configuration hands off six constraint files in its views folder, one for each mode and corner: func_SS.sdc,
+func_TT.sdc, func_FF.sdc, shift_SS.sdc, shift_TT.sdc and shift_FF.sdc. These are all that a chip team reads for the
+block's constraints, and each corner of a mode is timed with that corner's file. None of them sources another file,
+and none needs the sign-off tool or any variable of the session that reads it.
 
 .. list-table::
    :header-rows: 1
@@ -270,31 +271,92 @@ tool or any variable of the session that reads it.
      - constraints/rsu_1200/func.sdc, constraints/rsu_1200/shift.sdc
 
 Each file holds the mode's committed constraints as the timer reads them on the routed layout after the clock
-tree, written back out by the timer. It keeps the clocks as propagated clocks, the uncertainties, the case analysis
-on scan_en, every exception, the port drive and load, the derates and the transition limits. Times are in ps and
-loads in fF, as the set_units line at its top states.
+tree, with the file's corner alone loaded, written back out by the timer. It keeps the clocks as propagated clocks,
+the uncertainties, the case analysis on scan_en, every exception, the port drive and load, the derates and the
+transition limits. Times are in ps and loads in fF, as the set_units line at its top states, and its first lines
+name its corner.
 
 The committed files count each port budget from the mean clock arrival at the block's registers, which is only
-known once the tree is built. In the views these budgets are already resolved. Every set_input_delay and
-set_output_delay names its clock and a -reference_pin, the clock pin of one register whose arrival lies near the
-mean at SS, TT and FF. A budget therefore counts from that register's arrival at whichever corner the chip times,
-and one file serves every corner. The chip's timer must time the block's own tree, from the netlist and SPEF views,
-for these delays to hold. The register is chosen among those that OpenSTA clocks in the mode, because OpenSTA
-passes no clock through a clock gate whose test enable is held at 1, and a reference pin behind such a gate would
-leave its ports untimed in shift mode.
+known once the tree is built. Sign-off reads them one corner at a time, and at each corner takes the register
+whose clock arrival lies nearest that corner's mean as the reference. The views resolve the budgets in the same
+way. Every set_input_delay and set_output_delay names its clock and a -reference_pin, the clock pin of the
+register that sign-off takes at the file's corner, so a file is right at its own corner only. The chip's timer
+must time the block's own tree, from the netlist and SPEF views, for these delays to hold. The register is chosen
+among those that OpenSTA clocks in the mode, because OpenSTA passes no clock through a clock gate whose test enable
+is held at 1, and a reference pin behind such a gate would leave its ports untimed in shift mode.
 
-Sign-off picks the reference register at each corner on its own, while a view names one register for all three.
-A port path starts or ends at its reference pin's late arrival in setup and its early arrival in hold, and these
-differ slightly between two registers near the same mean. The views therefore time port paths a little apart from
-the committed files, by at most 1.7 ps on A0, 0.85 ps on B0 and 2.2 ps on the grade. Paths that no port delay
-decides time alike.
+Release 1.1 handed off one file a mode, with one reference register near the mean at SS, TT and FF. Its port
+paths lay up to 1.7 ps (A0), 0.85 ps (B0) and 2.2 ps (grade) from the committed files, because sign-off takes a
+different register at each corner. We no longer write that file. A chip's timer pairs constraints with a corner
+in any case, as an analysis view or scenario of one mode and corner, so one file a corner costs the chip team
+nothing, while one file for every corner would time each corner slightly apart from sign-off.
 
-``make views``, ``make views-b0`` and ``make grade-views`` check both files before the views are complete. A fresh
-openroad session reads the final DEF, one corner's Liberty and the view's SPEF, then the view with Tcl's source
-command disabled, and a second session reads the committed file in the same way. In every mode and at every
-corner, each endpoint of the input, output, crossing, reset and scan_in paths, and the worst setup and hold slack
-of the block, must agree within 0.5 ps beyond the difference of the two reference pins' arrivals. The table of
-results and pins stands in sdc_check.rpt in the views folder.
+Sign-off times one corner a session, and we advise the same with OpenSTA. In a trial outside make views we read
+A0's func_SS.sdc and func_FF.sdc as two modes of one openroad 26Q2 session (read_sdc -mode, define_scene). Input paths
+timed exactly as in sessions of one corner, but output paths differed by up to 19.1 ps. We have not found the
+cause.
+
+``make views``, ``make views-b0`` and ``make grade-views`` check every file before the views are complete. A fresh
+openroad session reads the final DEF, the corner's Liberty and the view's SPEF, then the view with Tcl's source
+command disabled, and a second session reads the committed file in the same way. Either session fails on an
+object that the layout lacks. For every mode and corner, the view must name the committed file's reference pins,
+and each endpoint of the input, output, crossing, reset and scan_in paths, and the worst setup and hold slack of
+the block, must agree within 0.001 ps. The table of results and pins stands in sdc_check.rpt in the views folder.
+In make views of commit 93afe6b on A0, a view with one input delay raised by 2 ps (col_data[0] in func_SS.sdc)
+failed at the two endpoints behind that port, and views naming a missing reference pin or port failed in their
+sessions.
+
+The worst difference of a port path between view and committed file, in ps, before (release 1.1's views, from
+the one make signoff of commit 186edeb) and after (make views at commit 93afe6b, on copies of that run's routed
+databases):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Configuration, mode
+     - Views
+     - SS
+     - TT
+     - FF
+   * - A0, func
+     - before
+     - 0.124
+     - 0.135
+     - 0.588
+   * - A0, shift
+     - before
+     - 1.698
+     - 0.652
+     - 0.881
+   * - B0, func
+     - before
+     - 0.209
+     - 0.068
+     - 0.080
+   * - B0, shift
+     - before
+     - 0.846
+     - 0.171
+     - 0.761
+   * - grade, func
+     - before
+     - 0.124
+     - 2.245
+     - 1.719
+   * - grade, shift
+     - before
+     - 0.601
+     - 0.522
+     - 1.066
+   * - every configuration and mode
+     - after
+     - 0.000
+     - 0.000
+     - 0.000
+
+After the change every view names the committed file's reference pins, and no endpoint differs in the results'
+last digit (1e-6 ps).
 
 B0
 --

@@ -33,8 +33,9 @@ below, from which the figures and the release runs come, each from a clean check
   grade's mend changed, which A0 and B0 do not run; this build's A0 netlist and routed
   DEF again equal release 1.0's.
 
-Later commits change only run records, document text, the grade's picture, this README and a script that
-reads the views for the integration notes (make view-arcs).
+Later commits change only run records, document text, the grade's picture, this README, a script that
+reads the views for the integration notes (make view-arcs) and the standalone SDC views, which are now
+written one file a mode and corner. None of them changes a netlist or a routed layout.
 
 - A0, signoff/rsu.toml: `make signoff` SIGNOFF PASS (29 passed), own checks PASS; `--release` SIGNOFF PASS
   (30 passed).
@@ -110,6 +111,11 @@ Closed:
 - One `make -j4 signoff` of one commit (186edeb), from a clean checkout with build/ empty, gave SIGNOFF
   PASS for A0, B0 and the grade with the own checks passing, unattended, in 2 hours 42 minutes; the
   figures it recorded equal runs/signoff.csv.
+- Standalone SDC views by mode and corner (func_SS.sdc to shift_FF.sdc). Each counts the port budgets
+  from the register that sign-off takes at its corner, where release 1.1's one file a mode lay up to
+  2.2 ps from the committed constraints. On release 1.1's routed layouts every view of A0, B0 and the
+  grade named the committed files' reference pins and timed every endpoint exactly as they do (RSU
+  integration notes, Constraints for the chip).
 - Boundary arcs in the integration notes: the worst bit of each bus and both data edges, from the Liberty
   views (make view-arcs). Release 1.0's notes gave the rising-data hold of bit 0, 111 ps for col_data at
   FF where the worst bit needs 125.1 ps.
@@ -138,9 +144,6 @@ Open:
   stands for the chip's sender (doc/integration.rst).
 - The grade's setup margin is 10.4 ps, on the column inputs, whose 550 ps budget outside the block
   leaves 253 ps at 833 ps (runs/speed_1200.rst).
-- The standalone SDC views count each port budget from one reference register near the mean clock arrival
-  at SS, TT and FF, so their port timing lies up to 1.7 ps (A0), 0.85 ps (B0) and 2.2 ps (grade) from the
-  committed constraints' (doc/integration.rst).
 - The release runs (`signoff run --release`) judged A0 and B0 in the b03de20 build and the grade in the
   7d08dfc build, not in the one `make signoff` run of commit 186edeb, whose layouts equal theirs byte for
   byte; a release run of each configuration after that run takes another two hours.
