@@ -221,3 +221,51 @@ was then reviewed against the data flow before its first full layout, in the sam
        runs the configurations in three lanes, each with its own folders and counts. The derivative runs on
        4 threads throughout.
      - runs/signoff.rst, release 1.2: the sha256 of A0's netlist and DEF and of B0's and the grade's DEFs
+   * - C3
+     - Hold room inside the block was 2.7 ps at FF in sign-off, not the 10 ps that the mend on routes keeps by
+       the router's estimate, on scan hops from the data banks' read registers into the corner turn, whose
+       register stands behind a clock gate about 25 ps later than the launch. Timing of the whole chip reads
+       hold 4 to 6 ps worse, which would miss.
+     - serious
+     - The cause was the derivative's settings, which did not name its mode files: the shift-hold stage and
+       the mend judged hold with A0's 5 ps uncertainty. With the derivative's files the mend padded 581 ends,
+       and sign-off reads at least 7.3 ps on every end launched inside the block.
+     - sign-off hold at FF in both modes; runs/compact.rst, hold room
+   * - C4
+     - The store registers are not where the floorplan's table puts them. The request registers of all four
+       data banks, most of the inner data banks' read registers and the array's row register gather in the
+       packer channel, so the inner banks' reads cross the data pair twice. The weight channel holds the
+       request registers of all four weight banks, 521 um2 where the plan counted about 300 um2.
+     - minor
+     - No change to the layout, which routes with no overflow and meets setup with 52 ps. The specification
+       says where the registers stand and why: the band is full at 0.60, and the packer channel has room.
+     - global route and sign-off setup of each run; floorplan check medians (CI)
+   * - C5
+     - The band's minimum width leaves out the two pin keep-outs that A0's rule counts. By that rule the band's
+       8,030 um2 need 73.3 um at 0.60, and it has 69.25 um. Its measured density was checked against 0.62,
+       above the placement's own 0.60.
+     - minor
+     - The specification states the shortfall and the spill it causes (C4), and the floorplan check now
+       holds the band's measured density at placement to 0.60.
+     - floorplan check (CI)
+   * - C6
+     - Little M6 is left over the weight pair (89% in its worst rows), and the store columns end 0.78 um
+       below the core's top edge, so the column ends carry almost no M2 and M4 routes.
+     - minor (risk)
+     - No change. Global routing ends with no overflow and detailed routing with no violation. A store gap
+       of 21.84 um would leave 2 um at both ends but takes 2.16 um from the gap that carries the crossing
+       nets below M5.
+     - global route of each run
+   * - C7
+     - The pin section said that the east edge's 389 pins take about 195 um. A0's pins share places on their
+       two layers and take 101 um, and the derivative's take 96 um of its edge.
+     - minor
+     - The specification is corrected. Pins stretched over the whole edge were tried and overflowed global
+       routing by 3 tracks, so the derivative keeps A0's spread.
+     - check-pins with order (own checks); runs/compact.rst
+   * - C8
+     - The 0.72 um transpose slits were closed below M5 over only 0.144 um, because the closure stopped
+       0.288 um short of each macro's end, and one net ran M4 through a slit.
+     - minor
+     - The closure now runs from macro to macro, with the inset kept at the pin edge only.
+     - floorplan check (CI), slit coverage

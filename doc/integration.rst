@@ -74,7 +74,8 @@ Pins
      - clk near the middle, reg_clk, rst_core_n, rst_reg_n, reg_*, scan_en, scan_in[7:0], scan_out[7:0]
      - 94
 
-Pins stand at least 0.5 um apart and alternate between their two layers. The exact positions are in the LEF
+Pins of one layer stand at least 0.5 um apart, and the pins of an edge's two layers share places, so the east
+pins take 51.6 to 152.4 um of the edge and the west pins 56.3 to 185.8 um. The exact positions are in the LEF
 view, and both revisions have the same pins. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs with
 a 5 fF load. A longer wire outside the block must be buffered by the chip.
 

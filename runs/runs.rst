@@ -188,3 +188,30 @@ standard-cell area in um2 without the macros (17,460 um2).
      - 0 (final table)
      - 0 (router), DRC and LVS passed
      - 14,922
+   * - `compact, floorplan candidates P0, A1 to A6, B1 to B6 <compact.rst>`_
+     - 965d7ca work trees
+     - global route (overflow stops the flow)
+     - -155.7 to +36.8 (after the tree)
+     - 0 to -24
+     - n/a
+     - 1 to 16 tracks
+     - not routed
+     - 14,400 to 15,040
+   * - `compact, candidate B7 <compact.rst>`_, FAIL on record only (no row yet)
+     - 965d7ca
+     - sign-off, both modes, SS/TT/FF
+     - +74.6
+     - 0
+     - +2.7 (FF, scan hop into the corner turn)
+     - 0 (final table)
+     - 0 (router), DRC and LVS passed
+     - 14,409
+   * - `compact, pins over the whole edge <compact.rst>`_ (dropped)
+     - 3fa5a0d work tree
+     - global route
+     - +27.1 (after the tree)
+     - 0
+     - n/a
+     - 3 tracks
+     - not routed
+     - 14,429

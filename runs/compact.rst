@@ -1,0 +1,228 @@
+Compact derivative
+==================
+
+The compact derivative (configuration rsu_compact) is the 1.0 GHz block in a die of 249.156 x 199.260 um
+(49,647 um2, 89.9% of A0's 55,196 um2), signed off at B0's rules. It lays out A0's synthesized netlist
+(sha256 1a6c4c1a...) unchanged: the RTL, clock and cell area are A0's, and the area that the smaller outline
+needs comes from the floorplan and the layout's repair. This record covers the floorplan candidates, the cell
+account, the first sign-off runs and the paths that limit the layout. Every layout here ran on 4 threads in
+all stages, and took 2 to 4 minutes from the floorplan to the routed, filled database.
+
+Floorplan candidates
+--------------------
+
+Each candidate ran from the floorplan to global routing with the derivative's constraints and hold settings.
+The band is the width between the two inner store columns, its cells and density are read from the placed DEF
+by the floorplan check, overflow is the router's final congestion total (the flow stops before detailed
+routing at any overflow), and setup is the worst slack at SS after the tree and its repair (router's
+estimate, func). Overflow and density decided; the congestion map and layer picture of each showed where.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 13 8 9 21
+
+   * - Run
+     - Floorplan and settings
+     - Band (um)
+     - Band cells (um2, density)
+     - Overflow (tracks)
+     - Setup after tree (ps)
+     - Kept or dropped, and why
+   * - P0
+     - A0's order and widths in the new die (the band takes what is left)
+     - 57.23
+     - 6,870, 0.617
+     - 12
+     - +26.9
+     - dropped: the band is 10 um short and its cells spill into the channels (C1)
+   * - A1
+     - both pairs back to back (outer columns facing the packer channel and the east band), ingress 8.64,
+       packer 38.88, east 23.76; A0's routing cuts (M2 0.45, M3 0.35)
+     - 68.03
+     - 8,272, 0.624
+     - 5
+     - +36.8
+     - overflow on M2 and M3 in the weight pair's gap mouths and on M6 over the weight pair
+   * - A2
+     - A1 with the grade's cuts (M2 0.40, M3 0.30)
+     - 68.03
+     - 8,272, 0.624
+     - 2
+     - +36.8
+     - the same places, one track each
+   * - A3
+     - A2 with no buffers kept by timing-driven placement
+     - 68.03
+     - 8,034, 0.606
+     - 4
+     - +27.5
+     - 15,500 fewer cells; M6 over the weight pair near its gap went to 80 to 90%, where the outer weight
+       banks' buses and the 389 east nets all cross both weight columns
+   * - A4
+     - A3 with routability-driven placement
+     - 68.03
+     - 8,034, 0.606
+     - 4
+     - +27.5
+     - the same placement; the placer found nothing to swell
+   * - A5
+     - A3 with cuts M3 0.25, M6 0
+     - 68.03
+     - 8,034, 0.606
+     - 6
+     - +27.5
+     - dropped: the M6 crossing is a demand, not a cut
+   * - A6
+     - A3 with ingress 6.48 (strip 5.4) and east 25.92
+     - 68.03
+     - 7,820, 0.583
+     - 10
+     - -1.7
+     - dropped: the narrower ingress band overflowed at the west pins
+   * - B1
+     - data pair back to back, weight pair facing the band as in A0 with a 7.56 um weight channel, east 17.28
+     - 69.11
+     - 8,261, 0.598
+     - 16
+     - +34.2
+     - the M6 crossing cleared; the nets into the east strip overflowed, as at 12.96 um in A0
+   * - B2
+     - B1 with weight channel 8.64, east 16.2
+     - 69.11
+     - 8,257, 0.597
+     - 9
+     - +30.8
+     - the same, less
+   * - B3
+     - B1 with east 19.44 (A0's), packer 36.72, no buffers kept by placement
+     - 69.11
+     - 8,222, 0.595
+     - 2
+     - -74.9
+     - M3 at the transposes' pin edge and at the inner weight column's gap mouth; the tree's repair put a
+       hold delay cell on the column inputs
+   * - B4
+     - B3 with the M3 cut at 0.25
+     - 69.11
+     - 8,222, 0.595
+     - 1
+     - -74.9
+     - one M6 track left
+   * - B5
+     - B4 with packer 38.88 (band 66.95)
+     - 66.95
+     - 7,999, 0.613
+     - 3
+     - +25.5
+     - dropped: the band's vertical layers filled
+   * - B6
+     - B4 with ingress 10.8, packer 34.56
+     - 69.11
+     - 8,264, 0.598
+     - 2
+     - +23.2
+     - dropped: the packer channel's vertical layers filled
+   * - B7
+     - B4 with a global placement density of 0.60
+     - 69.11
+     - 8,030, 0.595
+     - 0
+     - -155.7, +52.5 at global route
+     - kept: zero overflow, 0 routing violations, setup +58.8 ps on the routed wires
+
+Three different arrangements were tried: A0's order (P0), both pairs back to back (A), and only the data pair
+back to back (B). The A runs showed the cost of turning the weight pair: its outer banks' request and read
+buses then cross both weight columns on M6 beside the 389 east nets. The B runs keep those buses crossing one
+column, as in A0, and the 6.48 um that the data pair gives back went to the band and the packer channel. The
+last overflow was the band's vertical layers at a placement density of 0.62; at 0.60 the placer spreads the
+band's 8,030 um2 to a measured 0.595 and routing closes.
+
+The setup after the tree in B3, B4 and B7 came from the tree's hold repair, which put HB3 delay cells on
+column inputs and legalized some of them across the transpose column, where the ingress band was crowded
+(col_data[129]: a 195 ps delay cell at x 45.3 um for a port buffer at x 10.3 um). The repair on routes took B7
+back to +52.5 ps. The chosen layout still has 41 delay cells behind column input buffers and 7 behind challenge
+input buffers, which the 420 ps and 570 ps that those ports leave inside the block carry.
+
+The chosen floorplan was reviewed against the data flow before its first full layout (RSU design review,
+compact derivative).
+
+Cell account
+------------
+
+checks/cell_account.py counts each stage's cells by the names that the tools give them, and with the cell LEFs
+their area. A0's layout against the derivative's final settings (commit 3fa5a0d), once with the buffers of
+timing-driven placement kept, as in A0 and the grade, and once without them, the derivative's setting. Setup is
+the router's estimate at SS after the tree:
+
+.. code-block:: text
+
+    area (um2)                               A0 tree kept tree none tree A0 routed none routed
+    clock tree                               118.4   98.2      318.6     118.4     318.6
+    hold buffer                              200.1   103.7     90.5      354.1     153.3
+    port buffer                              51.5    52.0      51.4      52.7      51.4
+    scan enable tree and scan-out gate       53.5    67.1      66.9      53.4      66.4
+    slew, load and fanout repair (load_slew) 111.2   214.6     1137.4    113.0     1155.3
+    timing buffer (rebuffer)                 1151.2  1687.3    425.3     1158.7    425.3
+    logic rebuilt by setup repair (remap)    139.2   194.3     54.9      138.7     55.1
+    register or clock gate of the RTL        5649.4  5716.4    5693.2    5652.1    5692.8
+    logic from synthesis                     6489.5  6463.1    6643.9    6480.1    6643.8
+    standard cells without taps and fill     13964.0 14596.7   14482.1   14121.3   14562.0
+
+    cells                                    93,258  100,757   93,729    95,146    94,821
+    setup after the tree (ps)                        +32.5     +45.0
+    global-route overflow (tracks)           0       1         0         0         0
+
+Timing-driven global placement buffers the nets whose slew and load it expects to miss, and keeps the buffers.
+With the 110 ps limit it added 1,963 um2 of cells (GPL-1013, 24,957 of them still there after the tree). The
+nets behind them are those behind A0's 17,264 timing buffers: weak scan flops (SDFHx1 4,498 in A0), inverters
+behind QN-only flops, full adders and XOR gates. Without them, placement's own design repair meets the limit
+(8,505 slew and 258 capacitance violations, 13,042 buffers, 4,011 cells resized), the tree's repair reaches
+12.5 ps more setup with 7,028 fewer cells and 115 um2 less area, and global routing closes, where the kept
+buffers left one track of overflow. The routed layout holds 12,202 slew and load buffers (1,155 um2), behind
+SDFHx1 2,909, SDFHx2 901, inverters 4,316, full adders 751 and XOR gates 490; A0's placement found 240 slew
+violations at its 150 ps limit against 8,505 at 110 ps here.
+
+The clock tree has 1,103 buffers on clk (A0: 419): its builder caps a leaf at 64 pins and made 804 leaves for
+15,038 sinks at a 20.5 ps skew. Sizing the weak flops before buffering, and the tree's leaf sizes, were not
+tried.
+
+Hold buffers: 2,113 in all (153.3 um2, 1.05% of cell area), 581 of them from the mend on routes. A0 has 4,383,
+most of them at the SRAM pins, where A0's repair padded ends that met hold narrowly; the derivative pads no end
+that meets its margin.
+
+First sign-off and the hold room
+--------------------------------
+
+``signoff run signoff/rsu_compact.toml -j 4`` on the layout of candidate B7 (commit 965d7ca, 47 minutes) passed
+every check but record, which had no row for the new configuration yet::
+
+    figures: ... die_area_um2=49647 core_area_um2=47518 cell_area_um2=14409 power_mw=128.63
+             setup_slack_ns=0.074586 hold_slack_ns=0.002716 ... chunk_cycles_beyond_array=6357
+    SIGNOFF FAIL rsu_compact (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+Hold at FF was +2.7 ps, on a scan hop that starts inside the block, where the mend on routes was meant to keep
+10 ps by the router's estimate::
+
+    Startpoint: u_data_store.g_bank[0].u_sram.rdata[93]$_DFFE_PP_  (clock at 134.8 ps, an ungated leaf)
+    Endpoint: u_packer.u_corner_turn.grid[1538]$_DFF_P_ (SI)     (clock at 160.0 ps, behind the corner turn's gate)
+                              0.0100    0.1700   clock uncertainty
+                                        0.0027   slack (MET)
+
+The design review of the chosen floorplan found it too (C3). The mend, read again with its own scenes on the
+routed database, showed a clock uncertainty of 5 ps in place of 10: the derivative's settings did not name its
+mode files, so the shift-hold stage and the mend read A0's constraints. They name them now (commit 3fa5a0d). The
+mend then found 581 ends under its margins where it had found 43, and a sign-off slack run on that layout read::
+
+    figures: period_ns=1 setup_slack_ns=0.051766 hold_slack_ns=0.005998
+
+with the worst end launched inside the block at +7.3 ps (u_packer.g_memory[2].u_sram.rdata[185] into the
+corner turn) and the worst port-launched end at +6.0 ps (reg_wdata[0]).
+
+Pins over the whole edge
+------------------------
+
+A0's pins share places on their two layers, so its east pins take only 101 um of the edge (C7). Stretching each
+edge's pins over the whole edge less 4 um at each corner, in A0's order and on A0's layers, spreads the east
+buses over the weight pair's height. Global routing then overflowed by 3 tracks (M2 at the data gap's mouth in
+the band, M6 at the transposes' pin edge), against 0 with A0's spread, and setup after the tree was +27.1 ps.
+The derivative keeps A0's spread, scaled to its edges.
