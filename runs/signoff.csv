@@ -50,3 +50,20 @@ rsu_b0,setup_slack_ns,0.037077
 rsu_b0,synth_cells,71967
 rsu_b0,timed_endpoints,65832
 rsu_b0,wire_length_um,935372
+rsu_compact,bench_chunk_cycles,22741
+rsu_compact,bench_round_overhead_cycles,9
+rsu_compact,bench_subfield_multipliers,32
+rsu_compact,cell_area_um2,14562
+rsu_compact,chunk_cycles_beyond_array,6357
+rsu_compact,core_area_um2,47517.8
+rsu_compact,die_area_um2,49646.8
+rsu_compact,excepted_endpoints,112
+rsu_compact,exceptions,9
+rsu_compact,hold_slack_ns,0.005998
+rsu_compact,max_delays_ns,1
+rsu_compact,period_ns,1
+rsu_compact,power_mw,129.542
+rsu_compact,setup_slack_ns,0.051766
+rsu_compact,synth_cells,71967
+rsu_compact,timed_endpoints,65832
+rsu_compact,wire_length_um,935376
