@@ -452,3 +452,76 @@ its clock to these latencies as for A0.
   drop 1.79% on VDD and 1.24% on VSS (limit 3%). Both rest on the typical-only SRAM views and are estimates.
 - The grade's netlist, SPEF and Liberty views differ from A0's and B0's, so a chip that moves to the grade
   takes all of them from build/rsu_1200/views (make grade-views).
+
+Compact derivative
+------------------
+
+The compact derivative (configuration rsu_compact) is the 1.0 GHz part in a die of 249.156 x 199.260 um
+(49,647 um2, 89.9% of A0's), for a chip that places sixteen RSUs in a smaller slot of the same shape. Its RTL,
+netlist, protocols, port budgets, clocks, resets, scan chains' ports and lengths, pin edges, pin layers and
+the order of the pins along each edge are A0's. The chip takes from build/rsu_compact/views (make
+compact-views) its own LEF, netlist, SPEF, Liberty and SDC views, since the layout is new.
+
+- Pins sit at the same fraction of each edge as A0's, each on the nearest track of its layer: the west pins
+  from 53.4 to 176.3 um, the east pins from 48.9 to 144.6 um (challenge port in the north part, result port in
+  the south part), the north pins from 3.8 to 245.2 um with clk near the middle. Pins of one layer stand about
+  0.47 um apart. The exact positions are in its LEF.
+- Its rules are B0's: 10 ps hold uncertainty and 110 ps data transition, in constraints/rsu_compact/.
+- The supply pins are the M9 straps as in A0, at the same pitches from the die's origin. The bumps keep A0's
+  50 um grid from (12.5, 12.5) um, which gives 20 pads of each rail, each given to sign-off as twelve points.
+
+Boundary arcs of the derivative's views beside A0's (make view-arcs, on the derivative's views of commit
+3fa5a0d's layout, which the release build of release 1.2 rebuilt byte for byte), worst bit of each bus at the
+smallest slew and load of the tables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc, derivative (A0)
+     - SS
+     - TT
+     - FF
+   * - col_data hold after clk
+     - 165.3 (172.6) ps
+     - 134.3 (142.3) ps
+     - 118.2 (125.1) ps
+   * - col_valid and col_last hold after clk
+     - 144.9 (168.2) ps
+     - 121.8 (135.4) ps
+     - 112.5 (121.3) ps
+   * - chal_data hold after clk
+     - 167.2 (186.2) ps
+     - 134.8 (148.0) ps
+     - 117.7 (128.5) ps
+   * - chal_valid hold after clk
+     - 124.2 (142.6) ps
+     - 102.9 (115.8) ps
+     - 92.7 (102.8) ps
+   * - res_ready hold after clk
+     - 152.2 (183.0) ps
+     - 123.6 (144.3) ps
+     - 110.5 (123.3) ps
+   * - reg_addr, reg_req, reg_wdata, reg_write hold after reg_clk
+     - 19.3 (16.4) ps
+     - 17.6 (18.5) ps
+     - 17.4 (16.5) ps
+   * - clk to res_data
+     - 338.7 to 439.0 (368.0 to 593.7) ps
+     - 246.6 to 312.1 (268.8 to 410.6) ps
+     - 195.1 to 241.8 (212.0 to 307.9) ps
+   * - clk to res_valid and res_last
+     - 431.5 to 447.3 (429.6 to 457.1) ps
+     - 311.3 to 317.7 (307.5 to 325.1) ps
+     - 242.4 to 245.6 (238.7 to 251.2) ps
+   * - clk to col_ready, chal_ready
+     - 405.2 to 424.3 (415.1 to 474.1) ps
+     - 294.4 to 306.2 (302.2 to 335.4) ps
+     - 232.4 to 241.0 (238.6 to 257.6) ps
+   * - reg_clk to reg_rdata and reg_ack
+     - 172.8 to 239.8 (168.9 to 197.3) ps
+     - 121.1 to 162.9 (118.1 to 134.6) ps
+     - 91.0 to 119.3 (88.9 to 99.6) ps
+
+A sender whose column data or valid changes less than 119 ps after clk at the pin at FF (166 ps at SS), or whose
+challenge data changes less than 118 ps (168 ps at SS), breaks hold inside the derivative.

@@ -977,9 +977,9 @@ the port bands. West to east:
    * - packer channel
      - 36.72
      - 34.56
-     - the packer and the outer data banks' request and read registers (2,860 um2 at 0.40), the transposes'
-       8.15 um and the outer data column's 2.32 um pin keep-outs; set by the vertical layers along the
-       transposes' pin edge
+     - the packer, the data banks' request registers and most of their read registers (2,860 um2 at 0.40),
+       the transposes' 8.15 um and the outer data column's 2.32 um pin keep-outs; set by the vertical layers
+       along the transposes' pin edge
    * - data, outer column
      - 16.72
      - 16.72
@@ -995,7 +995,7 @@ the port bands. West to east:
    * - array band
      - 69.11
      - 70.98
-     - 7,970 um2 of cells at 0.59, minimum 66.4 um (8,030 um2 at 0.62)
+     - 7,970 um2 of cells at 0.59 at placement, minimum 66.4 um (8,030 um2 at 0.62)
    * - weight, inner column
      - 16.72
      - 16.72
@@ -1003,8 +1003,8 @@ the port bands. West to east:
    * - weight channel
      - 7.56
      - 10.80
-     - the outer weight banks' registers (520 um2 at 0.35), their 2.32 um keep-out and the inner column's
-       1.08 um halo
+     - the weight banks' request registers (520 um2 at 0.35), the outer column's 2.32 um keep-out and the
+       inner column's 1.08 um halo
    * - weight, outer column
      - 16.72
      - 16.72
@@ -1016,13 +1016,18 @@ the port bands. West to east:
 
 With the data pair back to back, the outer data banks' read buses cross both data columns on M6 to the band,
 as the inner banks' write buses already did in A0, and the packer reaches the outer banks without crossing a
-column. The weight pair stays as in A0. Back to back, its outer banks' buses and the 389 east nets crossed both
+column. By A0's rule (the band's cells at the placement density plus the two inner columns' pin keep-outs) the
+band would need 73.3 um at 0.60, so it is 4 um short. The placer takes what does not fit into the packer
+channel, where it puts the request registers of all four data banks, most of their read registers, the
+array's row register and the sumcheck engine's pair registers, so the inner banks' reads cross the data pair
+twice. Global routing closes with that, and setup holds (runs/compact.rst). The floorplan check holds the
+band's measured density at placement to 0.60. The weight pair stays as in A0. Back to back, its outer banks' buses and the 389 east nets crossed both
 weight columns on M6, and global routing overflowed there (runs/compact.rst). The east band keeps A0's width,
 because at 17.28 and 16.2 um the nets into its strip overflowed, as they did in A0 at 12.96 um.
 
 Every width comes from a candidate judged at placement and global route, and runs/compact.rst gives the
-figures of each. The floorplan check holds the derivative to this order and orientation, to its utilization
-and to a band density of at most 0.62.
+figures of each. The floorplan check holds the derivative to this order and orientation and to its
+utilization, and checks that every transpose slit is closed below M5 over its whole height.
 
 Pins
 ~~~~
@@ -1047,6 +1052,7 @@ Layout
   pairs (1,159 um2) that the later repairs did not need (runs/compact.rst, cell account).
 - Global placement aims at a density of 0.60 (A0: 0.62), which spreads the band, whose vertical layers
   overflowed at 0.62. The router keeps one more M3 track in twenty than the grade (cut 0.25).
+- The late stages (hold in shift mode, the mend on routes) read the derivative's own mode files.
 - Hold is repaired as in the grade: to 2 ps past the 10 ps uncertainty, with no padding of ends that meet it, and
   a last stage on the routed database that keeps 10 ps at ends launched inside the block and 3 ps at ends
   launched at an input port.
