@@ -525,3 +525,16 @@ smallest slew and load of the tables:
 
 A sender whose column data or valid changes less than 119 ps after clk at the pin at FF (166 ps at SS), or whose
 challenge data changes less than 118 ps (168 ps at SS), breaks hold inside the derivative.
+
+The derivative's clock insertion delay from clk to the registers and SRAMs is 231.7 to 275.3 ps at SS (mean
+259.8), 169.5 to 205.0 ps at TT (mean 192.7) and 135.6 to 167.3 ps at FF (mean 156.4), and from reg_clk 66.0,
+48.9 and 39.5 ps (own clock-slew script of make compact-checks, on the parasitics of its sign-off in the release
+build of release 1.2), against A0's means of 260, 196 and 161 ps. The chip balances its clock to these latencies
+as for A0.
+
+- Power on the workload was 129.5 mW at TT (A0 128.6 mW) in the derivative's sign-off in that build, of which
+  about 106 mW are the SRAMs at 6 mW each, and static IR drop 1.42% on VDD and 1.18% on VSS (limit 3%). Both
+  rest on the typical-only SRAM views and are estimates.
+- Against the 1.0 GHz part, the derivative differs in its outline, pin positions, floorplan, grid extent, netlist
+  after layout, parasitics, timing views and scan order along each chain; its RTL, ports, protocols, budgets,
+  clocks and reset rules are A0's.

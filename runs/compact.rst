@@ -80,7 +80,8 @@ estimate, func). Overflow and density decided; the congestion map and layer pict
      - -1.7
      - dropped: the narrower ingress band overflowed at the west pins
    * - B1
-     - data pair back to back, weight pair facing the band as in A0 with a 7.56 um weight channel, east 17.28
+     - data pair back to back, weight pair facing the band as in A0 with a 7.56 um weight channel, east 17.28;
+       A3's cuts and no buffers kept by placement
      - 69.11
      - 8,261, 0.598
      - 16
@@ -94,7 +95,7 @@ estimate, func). Overflow and density decided; the congestion map and layer pict
      - +30.8
      - the same, less
    * - B3
-     - B1 with east 19.44 (A0's), packer 36.72, no buffers kept by placement
+     - B1 with east 19.44 (A0's) and packer 36.72
      - 69.11
      - 8,222, 0.595
      - 2
@@ -226,3 +227,81 @@ edge's pins over the whole edge less 4 um at each corner, in A0's order and on A
 buses over the weight pair's height. Global routing then overflowed by 3 tracks (M2 at the data gap's mouth in
 the band, M6 at the transposes' pin edge), against 0 with A0's spread, and setup after the tree was +27.1 ps.
 The derivative keeps A0's spread, scaled to its edges.
+
+Sign-off in the release build
+-----------------------------
+
+The derivative's lane of ``make signoff`` on a clean checkout of commit 61115b7 laid out the same routed DEF as
+the work tree of commit 3fa5a0d (sha256 c225f933fb3b...) and ran ``signoff run signoff/rsu_compact.toml -j 4
+--record`` beside A0's sign-off (runs/signoff.rst, release 1.2)::
+
+    SIGNOFF PASS rsu_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: die_area_um2=49647 core_area_um2=47518 cell_area_um2=14562 placed_cells=94821
+      setup_slack_ns=0.051766 hold_slack_ns=0.005998 power_mw=129.54 ir_drop_pct=1.42
+      clock_skew_ns=0.0256 port_skew_ns=0.0087 router_violations=0 drc_violations=0
+
+The five worst setup paths at SS (func, clk; shift and reg_clk have 785 ps or more) and what limits each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 50 41
+
+   * - Slack
+     - Path
+     - What limits it
+   * - +51.8 ps
+     - u_array.g_row[5]...g_cell[0].multiplier_cell.weight_q[4] to u_array.tree_q[0][6]
+     - the GF(2^8) product and the batching XOR tree across the array's rows (13 levels), launched behind the
+       array's clock gate at 284 ps
+   * - +59.0 ps
+     - u_array.g_row[9]...g_cell[1].multiplier_cell.weight_q[7] to u_array.tree_q[0][13]
+     - the same tree
+   * - +59.8 ps
+     - u_array.g_row[0]...g_cell[1].multiplier_cell.operand_q[6] to u_array.tree_q[0][14]
+     - the same tree, from the packed-row operand
+   * - +67.4 ps
+     - u_sumcheck.multiplier.p3_q[13][1] to u_sumcheck.multiplier.p[127]
+     - the last stage of the sumcheck's GF(2^128) multiplier, its Karatsuba XOR tree
+   * - +69.3 ps
+     - u_sumcheck.multiplier.p3_q[40][7] to u_sumcheck.multiplier.p[123]
+     - the same stage
+
+The worst hold paths at FF (func and shift alike):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 50 41
+
+   * - Slack
+     - Path
+     - What limits it
+   * - +6.0 ps
+     - reg_wdata[0] to u_reg_port.write_data[0]
+     - the port's minimum input delay of 0; the mend keeps 3 ps at port-launched ends
+   * - +6.5 ps
+     - col_data[41] to u_packer.u_ingress.out_data[41]
+     - the same, with a delay cell from the tree's repair behind the port buffer
+   * - +6.5 ps
+     - reg_req to u_reg_port.request
+     - the same
+   * - +6.7 ps
+     - col_data[243] to u_packer.u_ingress.out_data[243]
+     - the same
+   * - +7.3 ps
+     - u_packer.g_memory[2].u_sram.rdata[185] to u_packer.u_corner_turn.grid[1657] (SI)
+     - the worst end launched inside the block: a scan hop from an ungated leaf into the corner turn's gated
+       branch, mended to 10 ps by the router's estimate
+
+Sign-off's hold report lists ten paths a group, so every end launched inside the block keeps at least +7.3 ps
+at FF, the room that timing of the whole chip needs (4 to 6 ps). At SS the worst hold is +24.5 ps
+(reg_wdata[0]) and +29.8 ps inside the block.
+
+.. image:: ../doc/images/rsu_compact_units.png
+
+The routed layout, cells coloured by unit (make compact-layout-unit-picture on its final DEF): the transposes
+west, the data pair back to back with the data store's registers (cyan) west of it in the packer channel, the
+band with the weight expander (orange) at the top, the subfield array (green) in the middle and the sumcheck
+engine (red) at the bottom and spilling into the data pair's gap, the weight store's registers (olive) in the
+weight channel, and the port registers at the west and east pins.
+
+Run time and memory of make signoff are in runs/signoff.rst, release 1.2.
