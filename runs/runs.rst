@@ -215,3 +215,21 @@ standard-cell area in um2 without the macros (17,460 um2).
      - 3 tracks
      - not routed
      - 14,429
+   * - `compact, release 1.2 <signoff.rst>`_, SIGNOFF PASS
+     - 61115b7
+     - sign-off, both modes, SS/TT/FF
+     - +51.8
+     - 0
+     - +6.0 (FF, port-launched; +7.3 inside the block)
+     - 0 (final table)
+     - 0 (router), DRC and LVS passed
+     - 14,562
+   * - `A0, B0 and the grade, release 1.2 rebuild <signoff.rst>`_, SIGNOFF PASS for each
+     - 61115b7
+     - sign-off, both modes, SS/TT/FF
+     - +37.1, +37.1, +10.4
+     - 0
+     - +9.7, +4.7, +7.1
+     - 0 (final table)
+     - 0 (router), DRC and LVS passed
+     - 14,121, 14,182, 14,922

@@ -204,3 +204,56 @@ Lock passed in all three. The netlists and DEFs equal release 1.0's and those of
 
 Each run's --record left runs/signoff.csv in the clone unchanged, so the recorded figures of all three equal the
 committed ones. No release run followed in this clone: the release runs above judged the same layouts.
+
+Release 1.2, one make signoff and the release runs
+--------------------------------------------------
+
+A clean clone of commit 61115b7 stood beside the locked limits, with build/ an empty cache folder, and ran
+``make signoff`` unattended. Its lanes ran side by side: A0 then B0, and the compact derivative then the grade,
+whose layout was built beside them once A0's routed database stood. At most two sign-off runs shared the
+machine (about 19 GB each at their peak). The recipe took 3 hours 35 minutes (214 minutes in the lanes). Memory in use peaked at 37.5 GB before the
+first release run started beside the lanes, and at 48.0 GB of memory and 6.9 GB of swap with three sign-off runs
+at once after it::
+
+    SIGNOFF PASS rsu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    checks: PASS
+    SIGNOFF PASS rsu_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    checks: PASS
+    SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    checks: PASS
+    SIGNOFF PASS rsu_b0: 30 passed; not applicable: antenna, levels, faults, record
+    checks: PASS
+    lane a0-b0: 0
+    lane compact: 0
+    lane grade-build: 0
+    lane grade: 0
+    make signoff: 214 minutes in the lanes, status 0
+
+The netlists and DEFs of A0, B0 and the grade equal release 1.1's, and the derivative's that of the work tree of
+commit 3fa5a0d::
+
+    1a6c4c1ab4f7ec9fd596dd61e061d8cdf250e82a5d2ef7644802d0939cd8fd4e  build/synth/rsu.v
+    856788b735b36b516bedbff75ebdbf4cc002fd52aaa96e78426a4567991f8203  build/layout/final.def
+    2272a357d0f9d7b745b68915e27150d107f9a81aa6920ac85ebe9af64660f167  build/eco/final.def
+    68d6c0bb68b7062ff4d1aeafc226d25478c94f7a700cba7d115d022ec808fc14  build/rsu_1200/layout/final.def
+    c225f933fb3b480730487a4c01c8f6c3087f419805391b322baf923f26277e13  build/rsu_compact/layout/final.def
+
+The derivative's --record added its row to runs/signoff.csv, and the other three left their rows unchanged. The
+row was committed (fca4cf5), and the clone moved to commit 9c965ce, which differs from 61115b7 only in that
+record, documents, run records and the list of folders that make view-arcs reads. Then ``signoff run CONFIG
+--release -j 4`` on each configuration in that clone: A0's once A0's and the derivative's lane sign-offs had
+ended (while B0's ECO and the grade's sign-off ran), the derivative's once A0's release run ended, the grade's
+once its lane ended and B0's once B0's sign-off ended, so that at most three sign-off runs stood at a time:
+
+.. code-block:: text
+
+    rsu          SIGNOFF PASS rsu: 30 passed; not applicable: frozen, antenna, levels, faults
+                 (06:34 to 07:34, lock, goals and record passed, record 19 of 19 items)
+    rsu_compact  SIGNOFF PASS rsu_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+                 (07:39 to 08:26, lock, goals and record passed, record 19 of 19 items)
+    rsu_1200     SIGNOFF PASS rsu_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+                 (07:49 to 08:42, lock, goals and record passed, record 19 of 19 items)
+    rsu_b0       SIGNOFF PASS rsu_b0: 31 passed; not applicable: antenna, levels, faults
+                 (08:04 to 08:56, lock, frozen, goals and record passed, record 19 of 19 items)
+
+With three sign-off runs at once each took 47 to 60 minutes.

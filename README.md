@@ -23,8 +23,8 @@ port budgets and pin edges in a die of 249.156 x 199.260 um (49,647 um2, 89.9% o
 off at B0's rules. A0, B0 and the 1.2 GHz grade are rebuilt unchanged.
 
 One `make signoff` from a clean checkout of commit 61115b7 with build/ empty rebuilt A0, B0, the grade and the
-derivative in two lanes side by side (A0 then B0, the derivative then the grade) and gave SIGNOFF PASS for A0, the grade and the
-derivative, with their own checks passing; B0's sign-off was still running when this README was written (runs/signoff.rst, release 1.2). Its
+derivative in two lanes side by side (A0 then B0, the derivative then the grade) and gave SIGNOFF PASS for each,
+with the own checks passing, in 3 hours 35 minutes, at a peak of 37.5 GB of memory (runs/signoff.rst, release 1.2). Its
 hashes: A0's synthesized netlist 1a6c4c1a..., A0's routed DEF 856788b7..., B0's routed DEF 2272a357..., the
 grade's routed DEF 68d6c0bb..., equal to release 1.1's, and the derivative's routed DEF c225f933.... runs/signoff.csv
 then took the derivative's recorded figures (commit fca4cf5), and the clone moved to commit 9c965ce, which adds
@@ -32,12 +32,17 @@ only that record and documents, for `signoff run --release` on all four configur
 three sign-off runs at a time with the lanes.
 
 - A0, signoff/rsu.toml: `make signoff` SIGNOFF PASS (29 passed), own checks PASS; `--release` SIGNOFF PASS
-  (30 passed).
-- B0, signoff/rsu_b0.toml: running.
+  (30 passed; lock, goals and record judged).
+- B0, signoff/rsu_b0.toml: `make signoff` SIGNOFF PASS (30 passed), own checks PASS (one cell moved); `--release`
+  SIGNOFF PASS (31 passed; lock, frozen, goals and record judged).
 - 1.2 GHz grade, signoff/rsu_1200.toml: `make signoff` SIGNOFF PASS (29 passed), own checks PASS; `--release`
-  running.
+  SIGNOFF PASS (30 passed; lock, goals and record judged).
 - Compact derivative, signoff/rsu_compact.toml: `make signoff` SIGNOFF PASS (29 passed), own checks PASS;
-  `--release` running.
+  `--release` SIGNOFF PASS (30 passed; lock, goals with the die area between 49,000 and 49,676 um2, and record
+  judged).
+
+Each configuration gives SIGNOFF PASS at its own targets in one `make signoff` run of one commit and in its
+release run in that build, and no row stands in signoff/pending.
 
 Later commits change only run records, document text and this README.
 
