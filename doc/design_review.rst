@@ -269,3 +269,65 @@ was then reviewed against the data flow before its first full layout, in the sam
      - minor
      - The closure now runs from macro to macro, with the inset kept at the pin edge only.
      - floorplan check (CI), slit coverage
+
+Functional review of the released parts
+---------------------------------------
+
+For release 1.3 the register port, the column packer's ingress and framing logic, the control crossing and the
+resets were read against the RSU interface specification and the requirements, from the RTL, the interface and
+the testbench's framing run. The datapath units, result correctness and the round latency were not read in this
+round. A0, B0, the 1.2 GHz grade and the compact derivative's base layers carry the released RTL, and the metal
+stepping of the compact derivative (rsu_compact_m1) carries the fixes of E1 and E2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - framing_error can be set long after the misframed beat's transfer. While the data store holds chunk 0,
+       chunk 1's beats 0 to 255 are absorbed. When the store frees, beats 256 and 257 enter the ingress skid
+       together and wait while transpose half 0 is read out, and col_last is judged only when beat 256 is
+       written to the transpose memory, 127 clk cycles after its transfer. A STATUS read acknowledged from 32 ns
+       to about 136 ns after the transfer shows 0, against the column stream's 8 cycles, and a clear requested
+       8 to 115 ns after it is served before the error is set. The error is late, never lost. The testbench's
+       framing run misframes no beat that waits.
+     - serious
+     - The released parts keep their RTL. The interface specification states the erratum of revision 0x01 with
+       its bounds (128 clk cycles, reads from 152 ns at 1.0 GHz, the clear window), and the integration notes
+       list it by part. The metal stepping compares col_last with the port count one cycle after the transfer.
+     - the erratum run, make errata-a0 (A0's RTL) and make errata-step (the stepping's), and make errata-gate
+       on a final netlist
+   * - E2
+     - The ID register reads revision 0x01 in every part (0x52530120 at N = 32), since the revision is a
+       package constant folded into the read mux. Software cannot tell a part that carries E1's fix from one
+       that does not.
+     - minor
+     - The metal stepping reads revision 0x02. The interface's register map gives every part's revision. B0's
+       logic is frozen, so it reads A0's value, and a value of its own stays open.
+     - the stepping's testbench ID check, and the erratum run, which fails where the part reads another
+       revision than the one it expects
+   * - E3
+     - The interface called a repeated CONTROL write idempotent, and a clear is not. A write of 0x3 clears the
+       error, a misframed beat sets it again, and a register reset before reg_ack leaves reg_req high, so the
+       write is served anew and clears the newer error unseen. The fix of R1 made the same claim.
+     - minor
+     - Documents only. The interface (requests that meet, register reset), the integration notes (software
+       rules) and the specification (resets) say that a repeated clear also clears errors that arose since
+       the first, and that software repeats a CONTROL write with bit 1 at 0 or reads STATUS first.
+     - none needed beyond the corrected text
+   * - E4
+     - A CONTROL write issued while the core is held in reset is acknowledged only after the reset ends, however
+       long. With rst_core_n low for 10 us, the write waits and every register access behind it waits too,
+       STATUS reads included. This is as specified, since no port accepts a transfer while the logic behind it
+       is in reset.
+     - minor
+     - No change to the RTL. The integration notes give the bound that the chip's bus time-out must allow (the
+       longest core reset plus 16 reg_clk cycles, about 6 by the RTL, and 32 for a write begun before the
+       reset), and the order that software follows (STATUS.core_in_reset read before a CONTROL write), with the
+       race that remains.
+     - test=core_reset and test=reset_min, which hold the acknowledge after the reset to 16 reg_clk cycles

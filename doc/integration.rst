@@ -37,18 +37,84 @@ Resets
 Software rules
 --------------
 
-- Rewrite CONTROL after any core reset. A core reset sets enable to 1, and a CONTROL write that overlaps the
-  reset may be lost even if acknowledged. Because enable is 1 from the reset on, a new chunk can start before
-  the rewrite, so a chip that must keep the block stopped across a core reset holds off the column sender and
-  the transcript until CONTROL has been rewritten.
+- Rewrite CONTROL after any core reset, with bit 1 at 0 unless an error seen after the reset is to be cleared.
+  A core reset sets enable to 1, and a CONTROL write that overlaps the reset may be lost even if acknowledged.
+  Because enable is 1 from the reset on, a new chunk can start before the rewrite, so a chip that must keep the
+  block stopped across a core reset holds off the column sender and the transcript until CONTROL has been
+  rewritten.
 - To stop the block, write enable = 0 and read STATUS until busy is 0. A chunk that has started always runs to
   its final beat, so its challenges must still be supplied. Reads within 24 ns of the write's acknowledge can
   show stale values.
 - To clear a framing error and keep running, write 0x3 to CONTROL. Each CONTROL write also sets enable from
   bit 0.
-- After a register reset, repeat any access whose acknowledge was not seen. Writes are idempotent, so a repeat
-  is harmless.
+- After a register reset, repeat any access whose acknowledge was not seen. A repeated enable is harmless, but a
+  repeated clear also clears any framing error that arose since the first clear was served, and that error is then
+  never seen. Repeat a CONTROL write with bit 1 at 0, or read STATUS first and take a framing_error of 1 as an
+  error before clearing it again. The block itself serves a reg_req that is still high after a register reset as a
+  new request, so a host that holds reg_req through the reset repeats the write as well.
+- Read STATUS before a CONTROL write, and write only while core_in_reset reads 0. A CONTROL write that arrives
+  while the core is held in reset is acknowledged only after the reset ends, and every register access behind it
+  waits with it, STATUS reads included. The read keeps such waits rare but cannot rule them out, because
+  core_in_reset reads 1 only from about 30 ns after rst_core_n falls and a reset can begin between the read and
+  the write. The chip's bus time-out must therefore allow for the wait (below).
 - CHUNKS counts final beats since the last core reset in 16 bits and wraps.
+
+The bus time-out for a CONTROL write issued while the core is in reset must allow the longest core reset that the
+chip applies plus 16 reg_clk cycles (64 ns), the bound for the acknowledge after rst_core_n rises in the RSU
+interface specification (register port, handshake). From the RTL the acknowledge comes sooner. The core logic
+leaves reset at most 5 ns after the rise, the core's acknowledge flop rises at the next clk edge, and the
+acknowledge then passes the two-stage reg_clk synchronizer (one edge more for a metastable first capture) and the
+reg_ack register, at most 16 ns more. That is 22 ns, or six reg_clk cycles, and the testbench's core reset runs
+hold the acknowledge to the 16 cycles. A write whose handshake began before the reset started, at most 16 reg_clk
+cycles earlier since the core was out of reset, can wait for the same reset, so a time-out that serves every
+CONTROL write allows the longest core reset plus 32 reg_clk cycles (128 ns).
+
+Errata
+------
+
+Parts of revision 0x01 set STATUS.framing_error up to 128 clk cycles after a misframed beat's transfer, where
+the interface states 8 cycles, for beats 256 and 257 of a chunk that started while the data store held the
+previous chunk (E1). They all read revision 0x01 in the ID register, so software cannot tell them apart by it
+(E2). The bounds and the clear window are given in the RSU interface specification (errata). The metal stepping
+of the compact derivative carries both fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 12 19 19
+
+   * - Part
+     - Configuration
+     - Revision
+     - E1, late framing error
+     - E2, revision in ID
+   * - A0
+     - rsu
+     - 0x01
+     - affected
+     - affected
+   * - B0
+     - rsu_b0
+     - 0x01
+     - affected
+     - affected, open
+   * - 1.2 GHz grade
+     - rsu_1200
+     - 0x01
+     - affected
+     - affected
+   * - compact derivative, base layers
+     - rsu_compact
+     - 0x01
+     - affected
+     - affected
+   * - compact derivative, metal stepping
+     - rsu_compact_m1
+     - 0x02
+     - fixed
+     - fixed
+
+B0's logic is frozen, so it reads A0's revision, and a value of its own stays open. E3 (a repeated clear) and
+E4 (a CONTROL write during a core reset) are rules for software and the chip in every part, given above.
 
 Pins
 ----

@@ -327,6 +327,13 @@ has no slack at this rate, since it writes two packed rows a cycle with odd and 
 transpose memories. A chunk that arrives while the data store is busy sees the gaps given in the interface
 specification.
 
+The released RTL (revision 0x01) judges col_last when a beat leaves the ingress skid for the transpose memory.
+Beats 256 and 257 of a chunk that arrived early wait in the skid while the first absorbed block is read out, so
+their framing error is set up to 127 clk cycles after the transfer instead of within 8. The interface
+specification gives this as erratum E1 of A0, B0, the 1.2 GHz grade and the compact derivative's base layers,
+with its bounds. The metal stepping judges col_last at the port, one cycle after the transfer, against the port's
+beat count, and reads revision 0x02.
+
 Clocks, resets and modes
 ------------------------
 
@@ -377,8 +384,11 @@ Resets
   completes on the edge at which the logic enters or leaves reset.
 - Core control (CONTROL.enable and the framing-error clear) lives in the clk domain. A register write reaches it
   through a four-phase request and acknowledge, and the core acts when it sees the request high and its own
-  acknowledge low. A register reset only drops the request and changes no core state. Both writes are
-  idempotent, so a core reset in mid-handshake that repeats one is harmless.
+  acknowledge low. A register reset only drops the request and changes no core state. A write of enable is
+  idempotent, so a core reset in mid-handshake that repeats one is harmless. A clear is not idempotent. A
+  repeated clear, whether a core reset makes the core act again or the host repeats the write, also clears any
+  framing error that arose since the first, and that error is then never seen. Software therefore repeats a
+  CONTROL write with bit 1 at 0, or reads STATUS first (RSU interface specification, requests that meet).
 - Register reads are served in reg_clk from synchronized copies and work while the core is in reset.
 - A core reset discards every beat accepted since the last chunk whose final beat left the block, including
   beats of the next chunk already absorbed. It returns CHUNKS to 0, clears the framing error and sets enable
