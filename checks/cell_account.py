@@ -12,6 +12,7 @@ NAME_KINDS = [
     ("macro", None),
     ("fill", re.compile(r"^FILLER")),
     ("tap and end cap", re.compile(r"^(TAP_|PHY_EDGE_ROW)")),
+    ("spare cell", re.compile(r"^spare_")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|macro_clock_buffer|cts)")),
     ("hold buffer", re.compile(r"^hold\d")),
     ("port buffer", re.compile(r"^(input|output)\d")),
@@ -47,6 +48,8 @@ LOG_LINES = [
 def kind_of(name, master, macros):
     if master in macros:
         return "macro"
+    if name.startswith("spare_"):
+        return "spare cell"
     if TIE_MASTERS.match(master):
         return "tie cell"
     for kind, pattern in NAME_KINDS[1:]:

@@ -14,6 +14,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 set_thread_count $route_threads
 detailed_route -droute_end_iter $route_end_iteration -output_drc [layout_dir]/detail_route_drc.rpt -verbose 1
 
+# A layout that started from a global route with edges over capacity must leave no violation.
+if {[info exists route_overflow_allowed] && $route_overflow_allowed > 0} {
+  set drc [open [layout_dir]/detail_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+  if {$violations > 0} {
+    error "detailed route: $violations violations left"
+  }
+  puts "detailed route: no violation left"
+}
+
 # ROUTED TIMING
 # Write the database first: extraction drops the router's patches.
 save_stage detail_route

@@ -60,16 +60,23 @@ tee -variable routed [list global_route -congestion_iterations $congestion_itera
   -congestion_report_file [layout_dir]/congestion_repaired.rpt -verbose]
 
 # OVERFLOW
-# Detailed routing starts only at zero overflow, as the router's final congestion total gives it.
+# Detailed routing starts at zero overflow, as the router's final congestion total gives it.
 # The last overflow line of the log comes from the pass before the final one, so it is not read.
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) / +(\d+) / +(\d+)\s*$} $routed -> horizontal vertical overflow]} {
   error "global route: the final congestion report has no total"
 }
 write_report global_route_overflow.rpt \
   "overflow $overflow tracks (largest on one edge: horizontal $horizontal, vertical $vertical)"
-if {$overflow > 0} {
+# A layout may start detailed routing with a few single-track edges over (route_overflow_allowed),
+# which its detailed route must then clear with no violation left.
+set allowed [expr {[info exists route_overflow_allowed] ? $route_overflow_allowed : 0}]
+set edge_worst 0
+foreach {line layer_horizontal layer_vertical} [regexp -all -inline -line {^M\d+\s+\d+\s+\d+\s+\S+%\s+(\d+) / +(\d+) / +\d+\s*$} $routed] {
+  set edge_worst [expr {max($edge_worst, $layer_horizontal, $layer_vertical)}]
+}
+if {$overflow > $allowed || ($overflow > 0 && $edge_worst > 1)} {
   save_stage global_route_overflowed
-  error "global route: $overflow tracks over capacity, and detailed routing needs zero"
+  error "global route: $overflow tracks over capacity, and detailed routing needs at most $allowed"
 }
 
 # TIMING ON ROUTES

@@ -7,6 +7,15 @@ read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# SPARE CELLS
+# A layout that plans spare cells places them on the global placement, ahead of the
+# stitch, so that the spare flops join the chains of their clocks.
+if {[info exists spare_clusters]} {
+  source flow/lib/spares.tcl
+  set spare_report [place_spares]
+  write_report spares.txt [join $spare_report \n]
+}
+
 # SCAN FLOPS BY CLOCK
 set flops_of [dict create]
 foreach clock [lsort -unique $scan_chain_clocks] {

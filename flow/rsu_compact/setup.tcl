@@ -40,3 +40,47 @@ set power_sources_copy signoff/rsu_compact.power.toml
 # A lower density than A0's spreads the band, whose vertical layers overflowed at 0.62.
 set place_keep_resize 0
 set place_density 0.60
+
+# SPARE CELLS
+# The base layers carry spares for fixes in metal. Each unit's logic gets clusters where its
+# cells stand, and each port strip one at its pins' middle. The mixes follow the fixes
+# expected there (derived in the specification): control logic takes inverters, NAND, NOR,
+# AND-OR and a flop, datapaths more XOR. Spare flops are on clk, the register port's on reg_clk.
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_port_depth 4.32
+set spare_mixes {
+  control {
+    {INVx1_ASAP7_75t_R 2} {BUFx2_ASAP7_75t_R 1} {NAND2x1_ASAP7_75t_R 2} {NOR2x1_ASAP7_75t_R 2}
+    {AND2x2_ASAP7_75t_R 1} {OR2x2_ASAP7_75t_R 1} {AOI21x1_ASAP7_75t_R 1} {OAI21x1_ASAP7_75t_R 1}
+    {AO21x1_ASAP7_75t_R 1} {AO22x1_ASAP7_75t_R 1} {XOR2x1_ASAP7_75t_R 1} {XNOR2x1_ASAP7_75t_R 1}
+    {SDFHx1_ASAP7_75t_R 1 clk}
+  }
+  register {
+    {INVx1_ASAP7_75t_R 2} {BUFx2_ASAP7_75t_R 1} {NAND2x1_ASAP7_75t_R 2} {NOR2x1_ASAP7_75t_R 2}
+    {AND2x2_ASAP7_75t_R 1} {OR2x2_ASAP7_75t_R 1} {AOI21x1_ASAP7_75t_R 1} {OAI21x1_ASAP7_75t_R 1}
+    {AO21x1_ASAP7_75t_R 1} {AO22x1_ASAP7_75t_R 1} {XOR2x1_ASAP7_75t_R 1} {XNOR2x1_ASAP7_75t_R 1}
+    {SDFHx1_ASAP7_75t_R 1 reg_clk}
+  }
+  datapath {
+    {INVx1_ASAP7_75t_R 2} {NAND2x1_ASAP7_75t_R 1} {NOR2x1_ASAP7_75t_R 1} {AND2x2_ASAP7_75t_R 1}
+    {AO22x1_ASAP7_75t_R 1} {XOR2x1_ASAP7_75t_R 2} {XNOR2x1_ASAP7_75t_R 2} {SDFHx1_ASAP7_75t_R 1 clk}
+  }
+}
+set spare_clusters {
+  {ingress port col_data* control}
+  {challenge port chal_data* control}
+  {result port res_data* control}
+  {register port reg_wdata* register}
+  {packer_south unit {u_packer.* {0.5 0.25}} control}
+  {packer_north unit {u_packer.* {0.5 0.75}} control}
+  {sequencer unit {u_sequencer.* {0.5 0.5}} control}
+  {data_store unit {u_data_store.* {0.5 0.5}} datapath}
+  {array_south unit {u_array.* {0.5 0.25}} datapath}
+  {array_north unit {u_array.* {0.5 0.75}} datapath}
+  {weight_store unit {u_weight_store.* {0.5 0.5}} datapath}
+  {expander unit {u_expander.* {0.5 0.5}} datapath}
+  {sumcheck_south unit {u_sumcheck.* {0.5 0.25}} datapath}
+  {sumcheck_north unit {u_sumcheck.* {0.5 0.75}} datapath}
+}
+set spare_bin 4.32                   ;# um, about the width of a cluster in one row
+set spare_search 8.64                ;# um, how far a cluster may stand from its point
