@@ -50,6 +50,10 @@ include tools/grade.mk
 # tools/compact.mk lays out A0's netlist in the smaller outline under build/rsu_compact.
 include tools/compact.mk
 
+# METAL STEPPING
+# tools/stepping.mk builds the stepping's patched sources, reference netlist and ECO under build/rsu_compact_m1.
+include tools/stepping.mk
+
 # SIGN-OFF
 .PHONY: check early signoff signoff-b0 ci
 check:

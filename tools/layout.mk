@@ -43,7 +43,7 @@ $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/floorplan.odb,$(LAYOUT
 $(eval $(call layout_stage,sources,flow/power_sources.tcl,$(LAYOUT_DIR)/pdn.odb,$(LAYOUT_DIR)/power_sources.tcl $(LAYOUT_DIR)/power_sources.toml))
 $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(LAYOUT_DIR)/pdn.odb,$(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_DIR)/scan_swap.def))
 $(eval $(call layout_stage,global_place,flow/global_place.tcl,$(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_DIR)/global_place.odb $(LAYOUT_DIR)/global_place.v))
-$(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/global_place.odb $(LAYOUT_CONSTRAINTS) flow/lib/scan.tcl,$(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_stitch.v))
+$(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/global_place.odb $(LAYOUT_CONSTRAINTS) flow/lib/scan.tcl flow/lib/spares.tcl,$(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_stitch.v))
 $(eval $(call layout_stage,gates,flow/gates.tcl,$(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_DIR)/gates.rpt))
 $(eval $(call layout_stage,placed,flow/place.tcl,$(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v))
 $(eval $(call layout_stage,ir,flow/ir.tcl,$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/power_sources.tcl $(LAYOUT_CONSTRAINTS),$(LAYOUT_DIR)/ir.rpt))
