@@ -247,7 +247,7 @@ def main():
             continue
         head, wiring = split_net(result["NETS"][name])
         shapes = regular_shapes(wiring, via_layers)
-        if not shapes:
+        if not shapes and len(connections(head)) > 1:
             not_routed.append(name)
             continue
         _, start_wiring = split_net(start["NETS"].get(name, ""))

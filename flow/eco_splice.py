@@ -71,7 +71,8 @@ if missing:
 wiring = {}
 for name in changed:
     head, routes = split_entry(session[name])
-    if not routes:
+    # A net that the connection stage left with one pin has nothing to route.
+    if not routes and len(connections(head)) > 1:
         fail(f"the router left {name} without wiring")
     wiring[name] = (connections(head), routes)
 
@@ -111,7 +112,8 @@ with open(patched_path) as source, open(out_path, "w") as out:
             pins, routes = wiring[name]
             if connections(head) != pins:
                 fail(f"{name} has other connections in the session DEF than in the patched DEF")
-            head[-1] = re.sub(r"\s*;\s*$", "\n", head[-1])
+            if routes:
+                head[-1] = re.sub(r"\s*;\s*$", "\n", head[-1])
             out.writelines(head + routes)
             replaced.add(name)
         else:
