@@ -53,6 +53,8 @@ include tools/compact.mk
 # METAL STEPPING
 # tools/stepping.mk builds the stepping's patched sources, reference netlist and ECO under build/rsu_compact_m1.
 include tools/stepping.mk
+# tools/eco_route.mk routes a metal ECO's changed nets with every other wire held.
+include tools/eco_route.mk
 
 # SIGN-OFF
 .PHONY: check early signoff signoff-b0 ci

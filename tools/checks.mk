@@ -32,8 +32,12 @@ OPENROAD_RUN := openroad -no_init -threads 1 -exit
 CHECK_SIMULATE := poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 -f {files} --top {top}
 
 .PHONY: checks check-clock-slew check-vt check-utilization check-scan check-xprop check-xprop-rtl check-cells-moved check-probes
+.PHONY: check-spares check-hold-reserve
 
-CHECK_TARGETS ?= check-utilization check-vt check-clock-slew check-scan check-xprop check-xprop-rtl check-probes
+CHECK_TARGETS ?= check-utilization check-vt check-clock-slew check-scan check-xprop check-xprop-rtl check-probes errata errata-gate
+
+# ERRATUM RUN
+include tools/errata.mk
 
 # Every check runs, so that each prints its figures, and the target fails if one failed.
 checks:
@@ -69,8 +73,10 @@ check-vt:
 	  --hold-prefix $(HOLD_BUFFER_PREFIX) --max-slvt-pct $(SLVT_MAX_PCT) --max-hold-pct $(HOLD_AREA_MAX_PCT)
 
 # STARTING UTILIZATION
+# A metal stepping has no floorplan of its own and names its base's (UTILIZATION_LAYOUT_DIR).
+UTILIZATION_LAYOUT_DIR ?= $(LAYOUT_DIR)
 check-utilization:
-	python3 checks/utilization.py $(LAYOUT_DIR)/floorplan_utilization.txt \
+	python3 checks/utilization.py $(UTILIZATION_LAYOUT_DIR)/floorplan_utilization.txt \
 	  --target-pct $(UTILIZATION_PCT) --tolerance-pct $(UTILIZATION_TOLERANCE_PCT)
 
 # FINAL NETLIST
@@ -93,6 +99,33 @@ check-xprop: $(CHECKS_DIR)/final.v
 check-xprop-rtl:
 	CHECK_SIMULATE='$(CHECK_SIMULATE)' python3 checks/xprop.py $(RTL_FILES) --label rtl \
 	  $(addprefix --model ,$(CHECK_MACRO_MODELS)) --work $(CHECKS_DIR)/xprop
+
+# SPARE CELLS
+# Every planned spare stands in the final layout, tied and open, or among the few that a metal
+# stepping has connected (SPARES_USED).
+SPARES_PLAN ?= $(LAYOUT_DIR)/spares.txt
+SPARES_USED ?= 0
+check-spares:
+	python3 checks/spares.py $(SPARES_PLAN) $(LAYOUT_DIR)/final.def --max-used $(SPARES_USED)
+
+# HOLD RESERVE AT THE FAST CORNER
+# Worst hold of the ends launched inside the block and of those launched at input ports, in
+# sign-off's database and fast-corner parasitics, in each mode.
+HOLD_INSIDE_PS ?= 7
+HOLD_PORT_PS ?= 3
+check-hold-reserve:
+	@mkdir -p $(CHECKS_DIR)/hold_reserve
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  log=$(CHECKS_DIR)/hold_reserve/$$mode.log; \
+	  CHECK_LAYOUT=$(SIGNOFF_OUT)/layout/final.odb CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	  CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc CHECK_CORNER=FF \
+	  CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBERTY)" CHECK_WORK=$(CHECKS_DIR)/hold_reserve/liberty \
+	  CHECK_INSIDE_PS=$(HOLD_INSIDE_PS) CHECK_PORT_PS=$(HOLD_PORT_PS) \
+	    $(OPENROAD_RUN) checks/hold_reserve.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^hold reserve' $$log || { echo "hold reserve: no result, see $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 # CELLS MOVED
 # Standard cells of the start DEF that stand elsewhere or are gone in the final DEF, held to

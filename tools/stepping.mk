@@ -42,3 +42,73 @@ step-synth: $(STEP_SYNTH_DIR)/rsu.v $(STEP_SYNTH_DIR)/rsu.ref.v
 .PHONY: step-check
 step-check: step-sources
 	signoff run $(STEP_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/step_check
+
+# METAL ECO
+# The connection stage rewires spare cells on the base's routed database and strips the changed
+# nets, which the router draws again with every other wire held (tools/eco_route.mk). The final
+# stage reads the spliced DEF back into a database for the views. Each step is redone when the
+# contents of its inputs change.
+STEP_LAYOUT_DIR := $(STEP_DIR)/layout
+STEP_VIEWS_DIR := $(STEP_DIR)/views
+STEP_CHECKS_DIR := $(STEP_DIR)/checks
+STEP_SIGNOFF_OUT := build/signoff/$(STEP)
+STEP_BASE_DIR := $(COMPACT_LAYOUT_DIR)
+STEP_TOOL := laypnr -threads 4 -no_splash -exit
+STEP_CONNECT := eco/$(STEP)/connect.tcl
+STEP_FLOW_FILES := flow/lib/common.tcl flow/rsu/setup.tcl flow/rsu_compact/setup.tcl flow/rsu/route.tcl flow/rsu_compact/route.tcl
+
+$(STEP_LAYOUT_DIR)/connect.sum: FORCE
+	$(call content_stamp,$(STEP_BASE_DIR)/final.odb $(STEP_CONNECT) $(STEP_FLOW_FILES),connect)
+
+$(STEP_LAYOUT_DIR)/connected.def $(STEP_LAYOUT_DIR)/changed_nets.txt &: $(STEP_LAYOUT_DIR)/connect.sum
+	ECO_BASE_DIR=$(STEP_BASE_DIR) ECO_DIR=$(STEP_LAYOUT_DIR) LAYOUT_DIR=$(STEP_LAYOUT_DIR) LAYOUT_GRADE=$(COMPACT) \
+	  $(STEP_TOOL) -log $(STEP_LAYOUT_DIR)/connect.log $(STEP_CONNECT)
+
+$(STEP_LAYOUT_DIR)/route.sum: FORCE $(STEP_LAYOUT_DIR)/connected.def
+	$(call content_stamp,$(STEP_LAYOUT_DIR)/connected.def $(STEP_LAYOUT_DIR)/changed_nets.txt $(STEP_BASE_DIR)/final.def \
+	  flow/eco_route.tcl flow/eco_splice.py flow/eco_drc.tcl checks/wires_held.py $(STEP_FLOW_FILES),route)
+
+$(STEP_LAYOUT_DIR)/routed.def: $(STEP_LAYOUT_DIR)/route.sum
+	$(MAKE) --no-print-directory eco-route ECO_PATCHED_DEF=$(STEP_LAYOUT_DIR)/connected.def \
+	  ECO_NETS=$(STEP_LAYOUT_DIR)/changed_nets.txt ECO_ROUTED_DEF=$@ ECO_BASE_DEF=$(STEP_BASE_DIR)/final.def
+
+$(STEP_LAYOUT_DIR)/final.sum: FORCE $(STEP_LAYOUT_DIR)/routed.def
+	$(call content_stamp,$(STEP_LAYOUT_DIR)/routed.def flow/eco_final.tcl flow/lib/clock.tcl flow/lib/report.tcl \
+	  flow/rsu/clock.tcl flow/rsu_compact/clock.tcl $(COMPACT_SDC_FILES) $(STEP_FLOW_FILES),final)
+
+$(STEP_LAYOUT_DIR)/final.odb $(STEP_LAYOUT_DIR)/final.def $(STEP_LAYOUT_DIR)/final.v $(STEP_LAYOUT_DIR)/final.rpt &: \
+  $(STEP_LAYOUT_DIR)/final.sum
+	ECO_ROUTED_DEF=$(STEP_LAYOUT_DIR)/routed.def LAYOUT_DIR=$(STEP_LAYOUT_DIR) LAYOUT_GRADE=$(COMPACT) \
+	  LAYOUT_SDC=$(COMPACT_SDC) $(STEP_TOOL) -log $(STEP_LAYOUT_DIR)/final.log flow/eco_final.tcl
+
+$(eval $(call gds_rules,$(STEP_LAYOUT_DIR)))
+
+# HAND-OFF VIEWS
+# The stepping keeps the base's constraints, so its views are timed against the base's files.
+$(eval $(call view_rules,$(STEP_LAYOUT_DIR),$(STEP_VIEWS_DIR),$(COMPACT_SDC),$(COMPACT_SDC_FILES)))
+STEP_VIEW_FILES := $(call view_files,$(STEP_LAYOUT_DIR),$(STEP_VIEWS_DIR),$(COMPACT_SDC),$(COMPACT_SDC_FILES))
+
+.PHONY: step-eco step-gds step-views step-build
+step-eco: $(STEP_LAYOUT_DIR)/final.odb
+step-gds: $(STEP_LAYOUT_DIR)/final.gds
+step-views: $(STEP_VIEW_FILES)
+step-build: step-synth step-gds step-views
+
+# SIGN-OFF
+STEP_SIGNOFF_STEP = status=0; signoff run $(STEP_CONFIG) -j 4 --record --out $(STEP_SIGNOFF_OUT) || status=$$?; \
+  $(MAKE) step-checks || status=1
+
+.PHONY: step-signoff step-checks
+step-signoff: step-build
+	$(STEP_SIGNOFF_STEP); exit $$status
+
+# The base's own checks on the stepping, the spares that its connections used, the erratum run on
+# its RTL and netlist against the 8-cycle statement, and the hold left at the fast corner.
+STEP_SPARES_USED := 6
+step-checks:
+	$(MAKE) --no-print-directory -f tools/checks.mk checks LAYOUT_DIR=$(STEP_LAYOUT_DIR) SIGNOFF_OUT=$(STEP_SIGNOFF_OUT) \
+	  CHECKS_DIR=$(STEP_CHECKS_DIR) CHECK_SDC_DIR=constraints/$(COMPACT) UTILIZATION_PCT=62.4 \
+	  UTILIZATION_LAYOUT_DIR=$(STEP_BASE_DIR) SPARES_PLAN=$(STEP_BASE_DIR)/spares.txt SPARES_USED=$(STEP_SPARES_USED) \
+	  PINS_REFERENCE_LEF=$(VIEWS_DIR)/rsu.lef PINS_LEF=$(STEP_VIEWS_DIR)/rsu.lef PINS_OPTIONS=--order \
+	  ERRATA_FILES="$(STEP_RTL_FILES)" ERRATA_REVISION=2 \
+	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins check-spares check-hold-reserve errata errata-gate"
