@@ -66,49 +66,69 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/placed.def -j 4 --out build/signoff/early
 
 # Every result from the committed files: netlists and their proofs, layouts to GDS, the views, then the
-# sign-off command and the project's own checks for each configuration. The configurations run in two
-# lanes side by side, so that at most two sign-off runs share the memory: A0 then B0 (the ECO starts from
-# A0's routed database and reads A0's sign-off), and the compact derivative then the 1.2 GHz grade. The
-# grade's layout is built beside them once A0's routed database stands. Every layout keeps its own folders
-# and pinned thread counts. Each lane writes its status; in each the checks run even when the command
-# fails, and the target fails if any lane failed or did not run.
+# sign-off command and the project's own checks for each configuration. Four lanes run side by side: A0
+# then B0 (the ECO starts from A0's routed database and reads A0's sign-off), the compact derivative's
+# base layers, its metal stepping once the base is routed, and the 1.2 GHz grade, whose layout starts once
+# A0's routed database stands. Every layout keeps its own folders and pinned thread counts. Each sign-off
+# run takes one of two slots, so that at most two share the memory. Each lane writes its status; in each
+# the checks run even when the command fails, and the target fails if any lane failed or did not run.
+# A working run records its figures (--record); a release gives SIGNOFF_FLAGS=--release, which holds
+# every configuration to the release bars and to the committed record.
 LANE_DIR := build/signoff/lanes
+SIGNOFF_FLAGS ?= --record
+LANES := a0-b0 compact-build compact step grade-build grade
+
+# $(call signoff_slot,ARGUMENTS) runs the command in the first free slot and leaves its status in $$status.
+signoff_slot = while :; do for slot in 0 1; do \
+  flock -n -E 75 $(LANE_DIR)/slot$$slot signoff run $(1) $(SIGNOFF_FLAGS); status=$$?; [ $$status = 75 ] || break 2; \
+  done; sleep 30; done
+
 signoff: synth equivalence $(LAYOUT_DIR)/pdn.def
 	@rm -rf $(LANE_DIR); mkdir -p $(LANE_DIR); start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=line lane-a0-b0 lane-compact lane-grade; \
-	status=0; for lane in a0-b0 compact grade-build grade; do \
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=line lane-a0-b0 lane-compact lane-step lane-grade; \
+	status=0; for lane in $(LANES); do \
 	  result=$$(cat $(LANE_DIR)/$$lane 2>/dev/null || echo "not run"); echo "lane $$lane: $$result"; \
 	  [ "$$result" = 0 ] || status=1; \
 	done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes in the lanes, status $$status"; exit $$status
 
-.PHONY: lane-a0-b0 lane-compact lane-grade-build lane-grade
+.PHONY: lane-a0-b0 lane-compact-build lane-compact lane-step lane-grade-build lane-grade
 lane-a0-b0: synth equivalence gds views $(LAYOUT_DIR)/power_sources.toml
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=$$?; $(MAKE) checks || status=1; \
+	$(call signoff_slot,$(SIGNOFF_CONFIG) -j 4); $(MAKE) checks || status=1; \
 	  $(MAKE) signoff-b0 || status=1; echo $$status > $(LANE_DIR)/a0-b0
 
 # The derivative's second make reads the copy of A0's netlist that this make writes.
-lane-compact: $(COMPACT_NETLIST) equivalence $(COMPACT_PIN_SOURCE)
+lane-compact-build: $(COMPACT_NETLIST) equivalence $(COMPACT_PIN_SOURCE)
 	status=0; $(COMPACT_MAKE) gds views $(COMPACT_LAYOUT_DIR)/power_sources.toml || status=1; \
-	  if [ $$status = 0 ]; then $(COMPACT_SIGNOFF_STEP); fi; echo $$status > $(LANE_DIR)/compact
+	  echo $$status > $(LANE_DIR)/compact-build
+
+lane-compact: lane-compact-build
+	status=$$(cat $(LANE_DIR)/compact-build); if [ $$status = 0 ]; then $(COMPACT_SIGNOFF_STEP); fi; \
+	  echo $$status > $(LANE_DIR)/compact
+
+# The stepping's reference netlist is made beside the base's layout, and its ECO on the base's routed database.
+lane-step: lane-compact-build step-synth step-equivalence
+	status=$$(cat $(LANE_DIR)/compact-build); if [ $$status = 0 ]; then $(MAKE) step-build || status=1; fi; \
+	  if [ $$status = 0 ]; then $(STEP_SIGNOFF_STEP); fi; echo $$status > $(LANE_DIR)/step
 
 lane-grade-build: grade-synth grade-equivalence $(GRADE_PIN_SOURCE) | $(LAYOUT_DIR)/final.odb
 	status=0; $(GRADE_MAKE) gds views $(GRADE_LAYOUT_DIR)/power_sources.toml || status=1; \
 	  echo $$status > $(LANE_DIR)/grade-build
 
-lane-grade: lane-grade-build lane-compact
+lane-grade: lane-grade-build
 	status=$$(cat $(LANE_DIR)/grade-build); if [ $$status = 0 ]; then $(GRADE_SIGNOFF_STEP); fi; \
 	  echo $$status > $(LANE_DIR)/grade
 
 # B0: the ECO on the routed A0 database and its views, then the command on B0's own configuration
 # and the own checks on B0. A0's sign-off must have run first, since round 1 reads its parasitics.
 signoff-b0: eco views-b0
-	status=0; signoff run signoff/rsu_b0.toml -j 4 --record --out $(B0_SIGNOFF_OUT) || status=$$?; $(MAKE) checks-b0 || status=1; exit $$status
+	@mkdir -p $(LANE_DIR)
+	$(call signoff_slot,signoff/rsu_b0.toml -j 4 --out $(B0_SIGNOFF_OUT)); $(MAKE) checks-b0 || status=1; exit $$status
 
 # CI: the function checks, synthesis and its proof, placement with its stops, the proof of the placed
 # netlist, the floorplan check and the early sign-off on the placed DEF, for A0, the grade and the
-# compact derivative.
-ci: check synth equivalence place equivalence-placed layout-check early grade-ci compact-ci
+# compact derivative's base layers, and the stepping's patched copies with their bench and erratum runs.
+ci: check synth equivalence place equivalence-placed layout-check early grade-ci compact-ci step-ci
 
 # BOUNDARY ARCS
 # The hold and clock-to-output arcs of each revision's Liberty views, worst bit of each bus, for the
