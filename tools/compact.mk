@@ -70,7 +70,7 @@ compact-early: compact-place
 compact-build: $(COMPACT_NETLIST) equivalence $(COMPACT_PIN_SOURCE)
 	$(COMPACT_MAKE) gds views $(COMPACT_LAYOUT_DIR)/power_sources.toml
 
-COMPACT_SIGNOFF_STEP = status=0; signoff run $(COMPACT_CONFIG) -j 4 --record --out $(COMPACT_SIGNOFF_OUT) || status=$$?; \
+COMPACT_SIGNOFF_STEP = mkdir -p $(LANE_DIR); $(call signoff_slot,$(COMPACT_CONFIG) -j 4 --out $(COMPACT_SIGNOFF_OUT)); \
   $(MAKE) compact-checks || status=1
 
 compact-signoff: compact-build

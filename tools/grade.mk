@@ -62,7 +62,7 @@ grade-early: grade-place
 grade-build: grade-synth grade-equivalence $(GRADE_PIN_SOURCE)
 	$(GRADE_MAKE) gds views $(GRADE_LAYOUT_DIR)/power_sources.toml
 
-GRADE_SIGNOFF_STEP = status=0; signoff run $(GRADE_CONFIG) -j 4 --record --out $(GRADE_SIGNOFF_OUT) || status=$$?; \
+GRADE_SIGNOFF_STEP = mkdir -p $(LANE_DIR); $(call signoff_slot,$(GRADE_CONFIG) -j 4 --out $(GRADE_SIGNOFF_OUT)); \
   $(MAKE) grade-checks || status=1
 
 grade-signoff: grade-build

@@ -39,9 +39,15 @@ $(eval $(call eqcheck_rules,step-equivalence,$(STEP_SYNTH_DIR)/rsu.v,$(STEP_SYNT
 step-synth: $(STEP_SYNTH_DIR)/rsu.v $(STEP_SYNTH_DIR)/rsu.ref.v
 
 # FUNCTION CHECKS
-.PHONY: step-check
+.PHONY: step-check step-ci
 step-check: step-sources
 	signoff run $(STEP_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/step_check
+
+# CI: the patched copies build, the bench with the stepping's expectations passes on them, and the
+# erratum run holds A0's RTL to its erratum and the copies to the 8-cycle statement.
+step-ci: step-sources
+	signoff run $(STEP_CONFIG) --only lock,design,bench -j 4 --out build/signoff/step_ci
+	$(MAKE) --no-print-directory errata-a0 errata-step
 
 # METAL ECO
 # The connection stage rewires spare cells on the base's routed database and strips the changed
@@ -95,7 +101,7 @@ step-views: $(STEP_VIEW_FILES)
 step-build: step-synth step-gds step-views
 
 # SIGN-OFF
-STEP_SIGNOFF_STEP = status=0; signoff run $(STEP_CONFIG) -j 4 --record --out $(STEP_SIGNOFF_OUT) || status=$$?; \
+STEP_SIGNOFF_STEP = mkdir -p $(LANE_DIR); $(call signoff_slot,$(STEP_CONFIG) -j 4 --out $(STEP_SIGNOFF_OUT)); \
   $(MAKE) step-checks || status=1
 
 .PHONY: step-signoff step-checks
