@@ -133,7 +133,7 @@ ci: check synth equivalence place equivalence-placed layout-check early grade-ci
 # BOUNDARY ARCS
 # The hold and clock-to-output arcs of each revision's Liberty views, worst bit of each bus, for the
 # integration notes. It reads views that make signoff has built and fails where one is missing.
-VIEW_ARC_FOLDERS := build/views build/views_b0 build/rsu_1200/views build/rsu_compact/views
+VIEW_ARC_FOLDERS := build/views build/views_b0 build/rsu_1200/views build/rsu_compact/views build/rsu_compact_m1/views
 .PHONY: view-arcs
 view-arcs:
 	@for folder in $(VIEW_ARC_FOLDERS); do echo "$$folder"; python3 checks/view_arcs.py $$folder || exit 1; done

@@ -25,6 +25,7 @@ for control in ("u_reg_port", "u_core_reset", "u_reg_reset"):
     units[control] = units["u_sequencer"]
 
 generated = [
+    (r"spare_", ("spare cells", 0xFF00FF)),
     (r"(rebuffer|load_slew|input|output)\d+$", ("repair and port buffers", 0x555555)),
     (r"(clkbuf_|macro_clock_buffer_)", ("clock tree", 0x000000)),
     (r"hold\d+$", ("hold buffers", 0xFFD700)),
