@@ -5,8 +5,14 @@ from collections import Counter, defaultdict
 import klayout.db as db
 import klayout.lay as lay
 
-# python3 flow/picture_units.py DEF PNG LEF..
-def_path, png_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+# python3 flow/picture_units.py DEF PNG LEF.. [--nets FILE]
+arguments = sys.argv[1:]
+nets_path = None
+if "--nets" in arguments:
+    at = arguments.index("--nets")
+    nets_path = arguments[at + 1]
+    del arguments[at:at + 2]
+def_path, png_path, lef_paths = arguments[0], arguments[1], arguments[2:]
 
 # UNITS AND CLASSES
 # Colours follow the floorplan from west to east.
@@ -179,10 +185,34 @@ label("column ingress pins", die[0] - 6, middle_y, 3.5, rotate=True)
 label("challenge and result pins", die[2] + 6, middle_y, 3.5, rotate=True)
 label("register, scan, clock and reset pins", (die[0] + die[2]) / 2, die[3] + 6, 3.5)
 
+# Nets that a metal ECO changed, drawn over the cells along their wires.
+eco_group = ("nets changed by the ECO", 0x000000)
+if nets_path:
+    wanted = {line.strip() for line in open(nets_path) if line.strip()}
+    for entry in sections(text, "NETS"):
+        words = entry.split()
+        if len(words) < 2 or words[1] not in wanted:
+            continue
+        counts[eco_group] += 1
+        for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", statement)
+            x = y = None
+            previous = None
+            for point_x, point_y in points:
+                x = x if point_x == "*" else int(point_x) * scale
+                y = y if point_y == "*" else int(point_y) * scale
+                if previous:
+                    box = db.DBox(min(previous[0], x) - 0.4, min(previous[1], y) - 0.4,
+                                  max(previous[0], x) + 0.4, max(previous[1], y) + 0.4)
+                    layer("eco nets", eco_group[1]).insert(box)
+                previous = (x, y)
+    if counts[eco_group] != len(wanted):
+        sys.exit(f"picture: {len(wanted)} nets listed, {counts[eco_group]} found in {def_path}")
+
 # Legend below the die, three columns. Each text starts at the middle of its swatch,
 # which is drawn over the text's origin mark.
 entries = [group for group in dict.fromkeys(
-    [units[key] for key in units] + [group for _, group in generated] + [unassigned]) if counts[group]]
+    [units[key] for key in units] + [group for _, group in generated] + [unassigned, eco_group]) if counts[group]]
 column_width = (die[2] - die[0] + 16) / 3
 for number, group in enumerate(entries):
     x = die[0] - 6 + (number % 3) * column_width
