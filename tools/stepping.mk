@@ -118,3 +118,11 @@ step-checks:
 	  PINS_REFERENCE_LEF=$(VIEWS_DIR)/rsu.lef PINS_LEF=$(STEP_VIEWS_DIR)/rsu.lef PINS_OPTIONS=--order \
 	  ERRATA_FILES="$(STEP_RTL_FILES)" ERRATA_REVISION=2 \
 	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins check-spares check-hold-reserve errata errata-gate"
+
+# PICTURE
+# The base's unit picture with the nets that the ECO changed drawn over it.
+$(STEP_LAYOUT_DIR)/final_units.png: $(STEP_LAYOUT_DIR)/final.def $(STEP_LAYOUT_DIR)/changed_nets.txt flow/picture_units.py
+	python3 flow/picture_units.py $< $@ $(GDS_LEFS) --nets $(STEP_LAYOUT_DIR)/changed_nets.txt
+
+.PHONY: step-picture
+step-picture: $(STEP_LAYOUT_DIR)/final_units.png
