@@ -331,3 +331,77 @@ stepping of the compact derivative (rsu_compact_m1) carries the fixes of E1 and 
        reset), and the order that software follows (STATUS.core_in_reset read before a CONTROL write), with the
        race that remains.
      - test=core_reset and test=reset_min, which hold the acknowledge after the reset to 16 reg_clk cycles
+
+Plan review of the metal stepping
+---------------------------------
+
+For release 1.3 the plan's section on the metal stepping of the compact derivative was read against the
+requirements, the sign-off command's notes on the frozen, equivalence, function and closing checks, the
+derivative's run record and the run times of release 1.2. The specification carries the fix of each finding
+(RSU specification, compact derivative, spare cells, and metal stepping).
+
+The review found these parts sound: spare cells against sign-off's structure and equivalence checks, a fix flop
+under the frozen tree (a spare flop that is already a sink stays that sink, and spare flops carry no dont_touch,
+which would stop the tree builder), E1's fix from the skid buffer's flops and the port count with about 290 ps
+of setup left at the 550 ps input delay, the starting utilization (spares placed after global placement are not
+counted), the stepping's use of the derivative's locked limits, sign-off's base_layers freeze for a metal-only
+change, and A0's coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - RTL parameters cannot carry the stepping. Sign-off's RTL check and the testbench read the design's Verilog
+       and the locked bench, which build A0's behaviour (revision 0x01, late framing error), so the stepping's
+       netlist fails both. The design file takes defines, not parameters, and the bench may not override
+       parameters. Editing rtl/ would rerun A0's synthesis, whose byte identity would then rest on untested
+       naming.
+     - serious
+     - rtl/, tb/ and the frozen scripts stay as they are. The stepping's RTL and bench changes are patches that
+       make applies to copies, its design file lists the copies, and its reference netlist is the copies
+       synthesized under A0's constraints.
+     - the stepping's sign-off (equiv, rtl, bench), and the sha256 of A0's netlist and routed DEF and of B0's
+       and the grade's routed DEFs from the release build, against release 1.2's
+   * - M2
+     - Five configurations signed off twice do not fit the landing. Release 1.2's four took 3 h 35 min in make
+       signoff and 6 h 15 min with the release runs. A fifth adds two sign-off runs of about an hour and waits
+       for the base's routing, at two runs at once for memory, about 7 to 8 h.
+     - serious
+     - A release signs off each configuration once, with the release bars, from record rows committed from
+       layouts that the clean build reproduces byte for byte. make signoff runs four lanes with two sign-off
+       slots, and SIGNOFF_FLAGS=--release gives the release bars.
+     - the release build's time and peak memory. That build has not run yet, so the fix is not yet shown to fit
+   * - M3
+     - The metal change can eat the last of the hold room inside the block. The derivative's worst end launched
+       inside the block is +7.3 ps at FF (a corner-turn scan hop in the column packer), where timing of the
+       whole chip needs about 7. E1 is routed in the column packer, a reroute of untouched nets once moved
+       slack by several ps, and no cell may be added to mend it.
+     - serious
+     - The base keeps a reserve there as sign-off measures it, the stepping reroutes only its changed nets with
+       every other wire held, and both are held to 7 ps inside the block and 3 ps at ports at FF.
+     - the hold-reserve check (checks/hold_reserve.tcl) in the stepping's and the base's own checks, and
+       sign-off hold at FF in both modes
+   * - M4
+     - The band had no measured room for spare cells. It is placed at 0.60 and measured 0.595, about 60 to
+       110 um2 below the floorplan check's bar. Twenty clusters of about 4 um2 over the array, the sumcheck and
+       the expander would fill it, and at 0.62 its vertical layers overflowed.
+     - minor
+     - The spare budget was set by placement and global-route candidates with the spares in, before the base's
+       first full layout. Five datapath clusters of 1.55 um2 stand in the band, which measures 0.596, so the
+       weak flops were not sized.
+     - runs/compact.rst, release 1.3: trials 1 and 2 at placement and global route, their variants, and the
+       detailed route of trial 2
+   * - M5
+     - Laying out the base again changes what release 1.2 handed to chip integration. Spare flops on the chains
+       change the published chain lengths, and new clock-tree sinks change the insertion delays and boundary hold
+       arcs, under the same configuration name and revision.
+     - minor
+     - The base layers of release 1.3 replace release 1.2's derivative layout, which is taken as not taped out.
+       Their views, latencies, chains, arcs and record row are published again.
+     - the base's views (make compact-views) and the integration notes, compact derivative

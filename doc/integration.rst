@@ -524,9 +524,9 @@ Compact derivative
 
 The compact derivative (configuration rsu_compact) is the 1.0 GHz part in a die of 249.156 x 199.260 um
 (49,647 um2, 89.9% of A0's), for a chip that places sixteen RSUs in a smaller slot of the same shape. Its RTL,
-netlist, protocols, port budgets, clocks, resets, scan chains' ports and lengths, pin edges, pin layers and
-the order of the pins along each edge are A0's. The chip takes from build/rsu_compact/views (make
-compact-views) its own LEF, netlist, SPEF, Liberty and SDC views, since the layout is new.
+synthesized netlist, protocols, port budgets, clocks, resets, scan ports, pin edges, pin layers and the order of
+the pins along each edge are A0's. The chip takes from build/rsu_compact/views (make compact-views) its own
+LEF, netlist, SPEF, Liberty and SDC views, since the layout is new.
 
 - Pins sit at the same fraction of each edge as A0's, each on the nearest track of its layer: the west pins
   from 53.4 to 176.3 um, the east pins from 48.9 to 144.6 um (challenge port in the north part, result port in
@@ -536,7 +536,38 @@ compact-views) its own LEF, netlist, SPEF, Liberty and SDC views, since the layo
 - The supply pins are the M9 straps as in A0, at the same pitches from the die's origin. The bumps keep A0's
   50 um grid from (12.5, 12.5) um, which gives 20 pads of each rail, each given to sign-off as twelve points.
 
-Boundary arcs of the derivative's views beside A0's (make view-arcs, on the derivative's views of commit
+Release 1.3 lays the derivative out again with spare cells in its base layers, for fixes in metal alone (RSU
+specification, compact derivative, spare cells). This layout replaces release 1.2's derivative layout, which is
+taken as not taped out, under the same configuration name and revision 0x01. The spares are placed after global
+placement, so the floorplan, outline, pins, supply pins and bumps are release 1.2's. The netlist after layout,
+the parasitics, the timing views, the clock tree and the scan chains are new, and a chip that took release
+1.2's views takes all of them again.
+
+- The 14 spare flops are sinks of the clock tree and stand on the scan chains of their clocks, so the chains are
+  longer than A0's:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Chains
+       - Release 1.2 layout
+       - Release 1.3 base layers
+     * - 0 to 6, clk
+       - 2,148 (chains 0, 1, 2, 4, 5) and 2,149 (chains 3, 6)
+       - 2,150 (chains 0 to 5) and 2,151 (chain 6)
+     * - 7, reg_clk
+       - 123
+       - 124
+
+  The order of flops along each chain, and with it the test patterns, follow the new placement.
+- The clock latencies and the boundary arcs are those of release 1.3's views: make view-arcs on
+  build/rsu_compact/views for the arcs, and the clock-slew script of make compact-checks on the parasitics of
+  the derivative's sign-off for the latencies. The chip balances its clock to them as for A0.
+- The figures below, from release 1.2's layout, are kept for comparison with A0 and do not describe release
+  1.3's views.
+
+Boundary arcs of release 1.2's derivative views beside A0's (make view-arcs, on the derivative's views of commit
 3fa5a0d's layout, which the release build of release 1.2 rebuilt byte for byte), worst bit of each bus at the
 smallest slew and load of the tables:
 
@@ -589,18 +620,64 @@ smallest slew and load of the tables:
      - 121.1 to 162.9 (118.1 to 134.6) ps
      - 91.0 to 119.3 (88.9 to 99.6) ps
 
-A sender whose column data or valid changes less than 119 ps after clk at the pin at FF (166 ps at SS), or whose
-challenge data changes less than 118 ps (168 ps at SS), breaks hold inside the derivative.
+In release 1.2's layout a sender whose column data or valid changed less than 119 ps after clk at the pin at FF
+(166 ps at SS), or whose challenge data changed less than 118 ps (168 ps at SS), broke hold inside the derivative.
 
-The derivative's clock insertion delay from clk to the registers and SRAMs is 231.7 to 275.3 ps at SS (mean
-259.8), 169.5 to 205.0 ps at TT (mean 192.7) and 135.6 to 167.3 ps at FF (mean 156.4), and from reg_clk 66.0,
-48.9 and 39.5 ps (own clock-slew script of make compact-checks, on the parasitics of its sign-off in the release
-build of release 1.2), against A0's means of 260, 196 and 161 ps. The chip balances its clock to these latencies
-as for A0.
+In release 1.2's layout the derivative's clock insertion delay from clk to the registers and SRAMs was 231.7 to
+275.3 ps at SS (mean 259.8), 169.5 to 205.0 ps at TT (mean 192.7) and 135.6 to 167.3 ps at FF (mean 156.4), and
+from reg_clk 66.0, 48.9 and 39.5 ps (own clock-slew script of make compact-checks, on the parasitics of its
+sign-off in the release build of release 1.2), against A0's means of 260, 196 and 161 ps.
 
-- Power on the workload was 129.5 mW at TT (A0 128.6 mW) in the derivative's sign-off in that build, of which
+- Power on the workload was 129.5 mW at TT (A0 128.6 mW) in the derivative's sign-off of release 1.2, of which
   about 106 mW are the SRAMs at 6 mW each, and static IR drop 1.42% on VDD and 1.18% on VSS (limit 3%). Both
   rest on the typical-only SRAM views and are estimates.
-- Against the 1.0 GHz part, the derivative differs in its outline, pin positions, floorplan, grid extent, netlist
-  after layout, parasitics, timing views and scan order along each chain; its RTL, ports, protocols, budgets,
-  clocks and reset rules are A0's.
+- Against the 1.0 GHz part, the derivative differs in its outline, pin positions, floorplan, grid extent, spare
+  cells, netlist after layout, parasitics, timing views and scan chains (length and order); its RTL, ports,
+  protocols, budgets, clocks and reset rules are A0's.
+
+Metal stepping of the compact derivative
+----------------------------------------
+
+The metal stepping (configuration rsu_compact_m1) is the compact derivative's first stepping, made on the base
+layers of release 1.3 by changes to the metal layers alone. It reads revision 0x02 in the ID register
+(0x52530220 at N = 32) and carries the fixes of E1 and E2 (errata, above). A chip moves from the base layers to
+the stepping by taking its metal masks and its views.
+
+At the ports and registers it differs from the base layers in two places only:
+
+- framing_error is set one clk cycle after a misframed beat's transfer at the column port, also for beats 256
+  and 257 of a chunk that started while the data store held the previous chunk. In the erratum run on the
+  stepping's RTL, the first STATUS read with the error was acknowledged 23.8 ns after the transfer (bound
+  32 ns), and a clear requested 8 ns after the transfer cleared it, with framing_error still 0 at 300 ns. The
+  base layers, like every part of revision 0x01, set it up to 128 clk cycles after the transfer (RSU interface
+  specification, errata).
+- The ID register's revision field reads 0x02, where the base layers read 0x01.
+
+Every other behaviour, latency and rule of the base layers holds unchanged, the software rules above included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Stepping against the base layers
+   * - masks that change
+     - metal M2 to M7 and vias V1 to V6
+   * - masks that stay
+     - M1, M8, M9, V7, V8 and every layer of the cells below M1, since every cell, fill included, stands as in
+       the base
+   * - outline, pins, supply pins, bumps
+     - the base's
+   * - clock tree, scan chains and their order
+     - the base's
+   * - constraints
+     - the base's (constraints/rsu_compact/)
+   * - views
+     - its own, in build/rsu_compact_m1/views (make step-views)
+
+Its LEF has the base's outline and the base's 744 pins shape for shape, the M9 supply pins included. The
+routing blockages that the LEF draws over the block differ on M3 to M7 where the stepping's new wires run, so the
+chip takes the stepping's LEF with its other views. The netlist, SPEF, Liberty and SDC views are the stepping's
+own, timed against the base's constraint files, and its clock latencies and boundary arcs come from those
+views. Its own checks hold its hold slack at FF to at least 7 ps at every end launched inside the block and 3 ps
+at every end launched at an input port, as the base's checks do (RSU specification, metal stepping).

@@ -921,7 +921,8 @@ Compact derivative
 
 The compact derivative is the 1.0 GHz block in a smaller outline for the sixteen instances of the accelerator,
 whose die cost the outline sets. It keeps A0's RTL, netlist, clocks, port budgets and pin edges, and is signed
-off at the chip's current rules, B0's. Its configuration is rsu_compact.
+off at the chip's current rules, B0's. Its configuration is rsu_compact. From release 1.3 its base layers carry
+spare cells, so that later fixes can be made in metal alone (metal stepping, below).
 
 .. list-table::
    :header-rows: 1
@@ -1067,3 +1068,272 @@ Layout
   a last stage on the routed database that keeps 10 ps at ends launched inside the block and 3 ps at ends
   launched at an input port.
 - Every stage runs on 4 threads.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a fix found after they are committed can be made in the metal
+layers alone. We plan them from the data flow and not as a share of the cells. A fix lands where the logic that
+it mends stands, so every unit gets clusters over its own cells, and every port strip gets one at its pins,
+where fixes of the port protocols land. Each cluster holds the gates of about two typical fixes of its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 12 18
+
+   * - Cluster
+     - Point
+     - Mix
+     - Place in the base (um)
+   * - ingress
+     - middle of the col_data pins, 4.32 um inside the west core edge
+     - control
+     - 5.94, 116.51
+   * - challenge
+     - middle of the chal_data pins, 4.32 um inside the east core edge
+     - control
+     - 232.42, 125.68
+   * - result
+     - middle of the res_data pins, 4.32 um inside the east core edge
+     - control
+     - 232.42, 89.10
+   * - register
+     - middle of the reg_wdata pins, 4.32 um inside the north core edge
+     - register
+     - 4.28, 192.78
+   * - packer_south, packer_north
+     - the column packer's cells, median in x, lower and upper quartile in y
+     - control
+     - 51.70, 52.65 and 51.70, 133.08
+   * - sequencer
+     - the sequencer's cells, median in x and y
+     - control
+     - 54.16, 179.66
+   * - data_store
+     - the data store's cells, median in x and y
+     - datapath
+     - 83.56, 98.77
+   * - array_south, array_north
+     - the subfield array's cells, median in x, lower and upper quartile in y
+     - datapath
+     - 135.62, 76.34 and 148.59, 132.14
+   * - weight_store
+     - the weight store's cells, median in x and y
+     - datapath
+     - 190.85, 95.74
+   * - expander
+     - the weight expander's cells, median in x and y
+     - datapath
+     - 176.78, 147.13
+   * - sumcheck_south, sumcheck_north
+     - the sumcheck engine's cells, median in x, lower and upper quartile in y
+     - datapath
+     - 162.23, 30.45 and 166.55, 88.66
+
+The column packer, the subfield array and the sumcheck engine get two clusters each. From its point each
+cluster moves to the emptiest 4.32 um bin within 8.64 um that holds no macro or halo, so that legalization
+pushes no logic aside and no crowded channel fills further. The last column gives where each cluster stands in
+the base layers' layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 8 12
+
+   * - Mix
+     - Cells
+     - Count
+     - Area (um2)
+   * - control
+     - INVx1 x2, BUFx2, NAND2x1 x2, NOR2x1 x2, AND2x2, OR2x2, AOI21x1, OAI21x1, AO21x1, AO22x1, XOR2x1,
+       XNOR2x1, SDFHx1 on clk
+     - 16
+     - 1.85
+   * - register
+     - as control, with the SDFHx1 on reg_clk
+     - 16
+     - 1.85
+   * - datapath
+     - INVx1 x2, NAND2x1, NOR2x1, AND2x2, AO22x1, XOR2x1 x2, XNOR2x1 x2, SDFHx1 on clk
+     - 11
+     - 1.55
+
+The mix follows the fixes that we expect at each place. A fix at a port or in control logic is a condition of a
+few gates and perhaps a flop. A fix in a datapath is a bit fix in an XOR tree or a changed mux select, which
+needs XOR, XNOR and AO22 gates (an AO22 with an inverter is a 2:1 mux). The fixes of release 1.3 are the worked
+case. E1's fix at the column port takes an inverter, an AO22, an AND2, an XOR2 and a NOR2 and moves one pin of a
+base gate, and the revision change takes one AO21 and a tie (metal stepping, below). Both fit in the clusters
+where they land with room for a second fix. Every spare is RVT at x1 or x2, because the flow's dont-use list bars
+the xp sizes.
+
+In all, 14 clusters hold 189 spare cells (23.8 um2), 112 in the control and register clusters and 77 in the
+datapath clusters, with one tie cell a cluster, 203 instances. 14 of the spares are flops, 13 on clk and one on
+reg_clk.
+
+- One TIELOx1 in each cluster drives the net spare_<cluster>_low, which ties every input of the cluster's gates.
+  Every gate output stays open.
+- The spares are created on the global placement, ahead of scan stitching, and legalized with the rest. They do
+  not count in the starting utilization, which is measured at the floorplan stage.
+- Gates, tie cells and tie nets are dont_touch, so no repair sizes, buffers or removes them.
+- Spare flops are left free of dont_touch, because a dont_touch flop stops the tree builder. Each has its CLK on
+  the net of its clock port, so the tree builder takes it as a sink of that clock, SE on scan_en, D on the tie
+  net and QN on a net of its own. A stepping that uses a spare flop keeps the tree, and the flop stays the sink
+  it already is.
+- Scan stitching puts each spare flop on a chain of its own clock by location. The clk chains are now 2,150
+  flops long (chains 0 to 5) and 2,151 (chain 6), and the reg_clk chain 124, where release 1.2's layout had
+  2,148 or 2,149 and 123.
+
+Our own spare check holds every layout to its plan after the tree, the repairs and the fill: each cluster's
+cells and its one tie cell stand in the final DEF,
+every gate input is on the tie net with its output open, every spare flop is on a chain and on a net of the
+clock tree, and no more spares carry logic than the configuration allows (none in the base, six in the
+stepping).
+
+The band had little room for spares (RSU design review, M4). It is placed at 0.60, and release 1.2's layout
+measured 0.595 (8,037 um2 of cells) against the floorplan check's bar of 0.60. Five datapath clusters stand in the
+band (array, sumcheck and expander). With them the placed band measures 0.596 (8,046 um2), so the spares take
+about 9 um2 of it and fit without sizing up the weak flops behind the slew and load buffers. That sizing was
+therefore not tried.
+
+Any change to the placement moves the slew and load repair. With the spares in, the repaired global route of
+both placements that we tried ended with 4 tracks over (runs/compact.rst, release 1.3). The edges hold repair
+buffer chains at the transposes' pin edge, which carry the write data from the ingress strip to the transposes'
+wd_in pins, and in the weight store's gap, which carries nets from the band to the east. Release 1.2's layout
+was at capacity in both places. More router capacity and routability-driven placement did not clear them, and
+the detailed router cleared all four with no violation. The derivative may therefore start detailed routing
+with a few edges over, and the flow enforces the bounds:
+
+- Global routing stops the flow when the repaired route's total overflow exceeds 8 tracks, or when any edge is
+  more than one track over on its layer.
+- A layout that may start with overflow must end detailed routing with no violation in the router's report, or
+  the flow stops.
+
+This departs from the rule that detailed routing starts at zero overflow, which A0, B0 and the grade keep.
+
+Metal stepping
+--------------
+
+rsu_compact_m1 is the first metal stepping of the compact derivative. It is made on the base layers' routed
+database and changes wires and vias only, and it is signed off with the derivative's locked limits in both
+modes, as the base is.
+
+It carries two changes:
+
+- E1. framing_error is set one clk cycle after a misframed beat's transfer at the column port, whether or not
+  the beat then waits in the ingress buffer. The packer compares the arrived beat's col_last with the port's own
+  count, port_accept_seen & (arrived col_last != (port_count == 511)), where the arrived beat is the skid
+  register's entry when that is valid and the output register's otherwise. The write-side comparison is gone.
+- E2. The ID register reads revision 0x02 (0x52530220 at N = 32).
+
+Everything else at the ports and registers is the base's, cycle for cycle.
+
+The frozen RTL, testbench and scripts stay as they are, so that make still rebuilds A0, B0, the grade and the
+base byte for byte. The stepping's changes are two patches that make applies to copies of rtl/ and tb/. The RTL
+patch sets the package's revision, gives the skid buffer an output for the entry taken in the previous cycle
+(the challenge and result ports leave it open), and moves the column packer's framing check to the port. The
+bench patch changes the ID that the testbench expects. The stepping's design file lists the copies, and its
+reference netlist is the copies synthesized under A0's constraints, since the stepping changes no constraint.
+Sign-off proves the stepping's final netlist equal to that reference and runs its RTL and bench checks on the
+copies.
+
+The ECO has three stages on the base's routed database:
+
+- A connection stage takes each spare that it needs from a named cluster, a cell of the named type whose inputs
+  are all on the cluster's tie net and whose output is open, and names every pin that it moves. It records each
+  net that gains or loses a pin and removes that net's wires.
+- The changed nets are routed with every other wire held. In the routing session every other net is a special
+  net with its shapes as special wires, which the routers take as fixed, and antennas are cured with metal
+  alone. The changed nets' new wiring is then spliced into the connection stage's DEF, which is otherwise
+  copied line by line. The spliced DEF passes a fresh rule and open check of the whole design as regular nets,
+  and a held-wire check against the connection stage's DEF and against the base: no cell added, removed, resized
+  or moved, the same pins and die, and every net not listed wired exactly as before. The routed DEF is written
+  only when all of these pass.
+- A final stage reads the spliced DEF back into a database for the GDS, the netlist and the views, which are
+  timed against the base's constraint files.
+
+Every flop has only QN, so the spares work on inverted levels. The connections, with the base's names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 18 18
+
+   * - Fix
+     - Cell
+     - Function
+     - Inputs
+     - Output net
+   * - E1
+     - spare_ingress_0, INVx1
+     - skid_valid, from its flop's QN
+     - A skid_valid QN (_015106_)
+     - eco_skid_valid
+   * - E1
+     - spare_ingress_12, AO22x1
+     - inverted col_last of the arrived beat: the skid entry's bit 256 when the skid is valid, else the output
+       register's
+     - A1 eco_skid_valid, A2 skid_data[256] QN (_011366_), B1 _015106_, B2 out_data[256] QN (_010853_)
+     - eco_arrived_last_n
+   * - E1
+     - spare_ingress_7, AND2x2
+     - port_accept_seen and port_count = 511, from the two inputs of the port tag gate _111260_ (port_count[8],
+       and port_accept_seen with port_count[7:0] = 255)
+     - A _031963_, B _032424_
+     - eco_port_at_last
+   * - E1
+     - spare_ingress_13, XOR2x1
+     - 1 where col_last agrees with the port count
+     - A eco_port_at_last, B eco_arrived_last_n
+     - eco_last_agrees
+   * - E1
+     - spare_ingress_5, NOR2x1
+     - port_misframed: a beat was accepted and its col_last disagrees
+     - A port_accept_seen QN (_015115_), B eco_last_agrees
+     - eco_port_misframed
+   * - E1
+     - _120557_, AO32 of framing_error's next state
+     - pin B2 moves from the write-side set (_063301_) to the port check. The AO33 _120556_ that formed the
+       write-side set is left driving a net with no load.
+     - B2 eco_port_misframed
+     - as before
+   * - E2
+     - _110020_, AO332 of read-data bit 8
+     - pin A2 moves from address = ID (_052056_) to the register cluster's tie net, so bit 8 loses the ID term
+     - A2 spare_register_low
+     - as before
+   * - E2
+     - spare_register_11, AO21x1
+     - bit 9's next value gains respond and address = ID
+     - A1 respond (_032051_), A2 _052056_, B the old next value (_052061_)
+     - eco_rdata9_next
+   * - E2
+     - u_reg_port.reg_rdata[9], its flop
+     - D moves from _052061_ to the new next value
+     - D eco_rdata9_next
+     - as before
+
+The stepping uses six spares, five in the ingress cluster and one in the register cluster, and moves two pins of
+base gates and the bit-9 flop's D. 18 nets change: 6 new ones, and 12 that gain or lose pins, among them the two
+tie nets and _063301_, which keeps only its driver. 183 spares, all 14 flops among them, stay free for later
+steppings.
+
+What stays frozen is what sign-off's frozen check holds to the base's final DEF with base_layers: every cell,
+fill included, with its master and place, the pins and their order along each edge, the outline, the clock tree
+and the ports. The scan chains and their order are therefore the base's.
+
+Hold room must survive the metal change, because a stepping can add no cell to mend it (RSU design review, M3).
+The base keeps a reserve at ends launched inside the block as sign-off measures it, and the stepping reroutes only
+its changed nets. Both must keep, in both modes at FF, on sign-off's database and parasitics:
+
+- at least 7 ps of hold slack at every end launched inside the block, since timing of the whole chip with the
+  block's netlist and parasitics reads hold 4 to 6 ps worse on this kit (the sign-off command's notes on closing,
+  asap7 at 20,000 cells and more)
+- at least 3 ps at every end launched at an input port, whose hold is the minimum input delay that the chip's
+  timing of the sender replaces
+
+Our own hold-reserve check runs in the own checks of the base and of the stepping and fails below either bar.
+
+The stepping's wires differ from the base's on M2 to M7 and on the vias V1 to V6, so those are the masks that it
+changes. M1, M8, M9, V7 and V8 are the base's, because signals are routed on M2 to M7 and M8 and M9 carry only
+the supply mesh. The E1 net from the ingress cluster, at x about 6 um, to framing_error's gate at about
+(71.7, 191.4) um crosses the transpose column, which blocks M1 to M4, so it climbs to M5 and M6, and the router
+takes M7 for a few segments. The revision's nets run along the north edge on M2 to M4. The run record of the
+stepping gives the shapes by layer.

@@ -305,3 +305,113 @@ engine (red) at the bottom and spilling into the data pair's gap, the weight sto
 weight channel, and the port registers at the west and east pins.
 
 Run time and memory of make signoff are in runs/signoff.rst, release 1.2.
+
+Release 1.3, base layers with spare cells
+-----------------------------------------
+
+Release 1.3 lays the derivative out again with spare cells in its base layers (RSU specification, compact
+derivative, spare cells). Before the base's first full layout, each placement with the spares in ran to the
+repaired global route, and we recorded its band density, overflow and setup (M4). Every run laid out A0's
+netlist on 4 threads with the derivative's settings. Setup is the flow's estimate at SS on the placed design,
+and overflow is the router's final total after the repair on routes, with the edges that the congestion report
+and the congestion map showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 21 10 11 12 31
+
+   * - Run
+     - Change
+     - Placed cells
+     - Placed setup (ps)
+     - Band density (cells, um2)
+     - Overflow after repair (tracks) and where
+   * - release 1.2 layout
+     - no spares
+     - 85,676
+     - -61.6
+     - 0.595 (8,037)
+     - 0
+   * - trial 1
+     - spares at the unit medians and port points
+     - 85,878
+     - -60.6
+     - —
+     - 4 (M3 1, M6 3): the transposes' pin edge at (43.9, 73.5) um, the weight column's west edge at x 185.8 um,
+       y 120 to 123 um
+   * - trial 2
+     - each cluster moved to the emptiest bin near its point
+     - 85,881
+     - -63.9
+     - 0.596 (8,046)
+     - 4 (M2 2, M3 1, M6 1): the transposes' pin edge at (43.9, 73.5) um, the weight store's gap corner at
+       (185, 88) um
+   * - trial 2, router capacity
+     - M2 cut 0.35 and M6 0.0 on trial 2's tree
+     - —
+     - —
+     - —
+     - 2, rejected: not a fix, and it gives the global router capacity that detailed routing may not have
+   * - trial 2, routability-driven placement
+     - global placement with -routability_driven
+     - placement identical to trial 2's
+     - —
+     - —
+     - 4: the option changed nothing in this placer
+   * - trial 2, detailed route
+     - routed from trial 2's global route with its 4 tracks over
+     - —
+     - +31.4 (routed)
+     - —
+     - the router left 0 violations
+
+The flow's placed reports of the two trials::
+
+    trial 1  standard cells 85878 (SLVT 2.1%), area 13387.0 um2, utilization 64.92%
+             setup: worst slack -60.6 ps, TNS -980.2 ps
+    trial 2  standard cells 85881 (SLVT 2.1%), area 13387.0 um2, utilization 64.92%
+             setup: worst slack -63.9 ps, TNS -940.2 ps
+
+and the report of trial 2's detailed route, before the mend on routes::
+
+    standard cells 90450 (SLVT 0.8%), area 14823.5 um2, utilization 67.94%
+    hold buffers 1552, 107.8 um2 (0.73% of cell area)
+    setup at slow: worst slack 31.4 ps, TNS 0.0 ps
+    hold at slow: worst slack 6.8 ps, TNS 0.0 ps
+    hold at fast: worst slack -2.4 ps, TNS -2.6 ps
+
+The detailed route took 25 s of elapsed time at 4 threads by the router's log. The hold at FF is mended by the
+last stage on the routed database, as in every layout of the derivative.
+
+Cause. The edges over capacity hold chains of slew and load repair buffers. At the transposes' pin edge they
+carry the write data from the ingress strip, at x about 9.6 um, over the transpose column to the pin strip at x
+about 45.5 um, where they drive the transposes' wd_in pins. In the weight store's gap they carry nets from the
+band to the east. Release 1.2's layout was at capacity in both places, and the spares perturb the placement
+enough to move the repair there: 14 more clock sinks and scan-enable loads, and a new chain order. Moving the
+clusters to empty bins (trial 2) moved one of the edges but did not clear the overflow, since the overflow
+follows the repair and not the spares' own cells.
+
+Band room. The spares took about 9 um2 of the band (0.595 to 0.596, against the floorplan check's bar of 0.60),
+so the room did not need the weak flops sized up. Sizing was not tried, and the cell account has no before and
+after for it.
+
+Decision. The derivative's flow starts detailed routing with up to 8 tracks over, each edge at most one track
+over on its layer, and its detailed route must then end with no violation. The flow enforces both, and stops
+where either fails. We record this as a deviation from zero overflow before detailed routing, which A0, B0 and
+the grade keep. Trial 2's plan is the base's.
+
+The base layers' layout in this build (the flow of commit 3d820b8) is trial 2: its spare report, placed report
+and detailed-route report equal trial 2's byte for byte. Its repaired global route ended with 4 tracks over, as
+allowed, and its detailed route with no violation. The flow's final report, whose slacks are the flow's own
+estimates::
+
+    standard cells 91276 (SLVT 0.8%), area 14883.7 um2, utilization 68.07%
+    hold buffers 2378, 168.0 um2 (1.13% of cell area)
+    setup at slow: worst slack 31.4 ps, TNS 0.0 ps
+    hold at slow: worst slack 27.2 ps, TNS 0.0 ps
+    hold at fast: worst slack 7.2 ps, TNS 0.0 ps
+
+The scan chains came out at 2,150 flops (chains 0 to 5), 2,151 (chain 6) and 124 (chain 7), against 2,148 or
+2,149 and 123 in release 1.2's layout. The layout took about 8 minutes from the floorplan to the final stage at
+4 threads, and its views about 35 minutes, written in single-thread sessions one after another. The base's
+sign-off and own checks had not ended when this record was written, so their figures are not given here.

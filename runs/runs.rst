@@ -233,3 +233,48 @@ standard-cell area in um2 without the macros (17,460 um2).
      - 0 (final table)
      - 0 (router), DRC and LVS passed
      - 14,121, 14,182, 14,922
+   * - `compact 1.3, trial 1 <compact.rst>`_ (spares at the unit medians)
+     - 3d820b8 drafts
+     - global route, repaired (overflow stops the flow)
+     - -60.6 (placed, flow)
+     - -980.2 (placed)
+     - —
+     - 4 tracks
+     - not routed
+     - 13,387 (placed)
+   * - `compact 1.3, trial 2 <compact.rst>`_ (spares in the emptiest bin)
+     - 3d820b8 drafts
+     - global route, repaired (overflow stops the flow)
+     - -63.9 (placed, flow)
+     - -940.2 (placed)
+     - —
+     - 4 tracks
+     - not routed
+     - 13,387 (placed)
+   * - `compact 1.3, trial 2 with router capacity <compact.rst>`_ (rejected)
+     - 3d820b8 drafts
+     - global route, repaired
+     - —
+     - —
+     - —
+     - 2 tracks
+     - not routed
+     - —
+   * - `compact 1.3, trial 2 with routability-driven placement <compact.rst>`_ (no change)
+     - 3d820b8 drafts
+     - global route, repaired
+     - —
+     - —
+     - —
+     - 4 tracks
+     - not routed
+     - —
+   * - `compact 1.3, trial 2 detailed route <compact.rst>`_
+     - 3d820b8 work tree
+     - detailed route, before the mend on routes
+     - +31.4 (routed, flow)
+     - 0
+     - -2.4 (flow, FF, before the mend)
+     - 4 tracks at global route
+     - 0 (router)
+     - 14,824
