@@ -105,28 +105,35 @@ set tag_gate _111260_
 # framing_error's next state, AO32: A1 A2 A3 hold the error, B1 B2 set it (B2, the write-side check).
 set error_gate _120557_
 
-set skid_valid_high [take_spare ingress INVx1]
+# The skid's registers stand at the north end of the ingress strip, beside the register port's
+# spares, and the port count beside the sequencer's, so each gate is taken where its inputs are
+# and a spare buffer drives the one long wire between the two.
+set skid_valid_high [take_spare register INVx1]
 attach [$skid_valid_high findITerm A] [net_on $skid_valid QN]
 set net_skid_valid [output_net $skid_valid_high eco_skid_valid]
 
-set arrived_low [take_spare ingress AO22x1]
+set arrived_low [take_spare register AO22x1]
 attach [$arrived_low findITerm A1] $net_skid_valid
 attach [$arrived_low findITerm A2] [net_on $skid_last QN]
 attach [$arrived_low findITerm B1] [net_on $skid_valid QN]
 attach [$arrived_low findITerm B2] [net_on $out_last QN]
-set net_arrived_low [output_net $arrived_low eco_arrived_last_n]
+set net_arrived_local [output_net $arrived_low eco_arrived_last_n_local]
 
-set at_last [take_spare ingress AND2x2]
+set arrived_drive [take_spare register BUFx2]
+attach [$arrived_drive findITerm A] $net_arrived_local
+set net_arrived_low [output_net $arrived_drive eco_arrived_last_n]
+
+set at_last [take_spare sequencer AND2x2]
 attach [$at_last findITerm A] [net_on $tag_gate A1]
 attach [$at_last findITerm B] [net_on $tag_gate A2]
 set net_at_last [output_net $at_last eco_port_at_last]
 
-set differs [take_spare ingress XOR2x1]
+set differs [take_spare sequencer XOR2x1]
 attach [$differs findITerm A] $net_at_last
 attach [$differs findITerm B] $net_arrived_low
 set net_agrees [output_net $differs eco_last_agrees]
 
-set misframed [take_spare ingress NOR2x1]
+set misframed [take_spare sequencer NOR2x1]
 attach [$misframed findITerm A] [net_on $accept_seen QN]
 attach [$misframed findITerm B] $net_agrees
 set net_misframed [output_net $misframed eco_port_misframed]
@@ -137,15 +144,16 @@ attach [pin_of $error_gate B2] $net_misframed
 # E2: REVISION 0x02
 # ID reads {ID_TAG, REVISION, MULTIPLIERS}, so the revision is read-data bits 15:8. Bit 8 loses
 # the ID term of its AO332 (A1 respond, A2 and A3 address == ID), whose A2 goes to a tie low.
-# Bit 9 gains respond & (address == ID) through a spare AO21 ahead of its flop.
+# Bit 9 gains respond & (address == ID) through a spare AO21 ahead of its flop. Both gates stand
+# beside the sequencer's spares.
 set bit8_gate _110020_
 set bit9_flop {u_reg_port.reg_rdata\[9\]$_DFFE_PP_}
 
 set net_respond [net_on $bit8_gate A1]
 set net_id_selected [net_on $bit8_gate A3]
-attach [pin_of $bit8_gate A2] [[ord::get_db_block] findNet spare_register_low]
+attach [pin_of $bit8_gate A2] [[ord::get_db_block] findNet spare_sequencer_low]
 
-set bit9_next [take_spare register AO21x1]
+set bit9_next [take_spare sequencer AO21x1]
 attach [$bit9_next findITerm A1] $net_respond
 attach [$bit9_next findITerm A2] $net_id_selected
 attach [$bit9_next findITerm B] [net_on $bit9_flop D]
