@@ -561,15 +561,11 @@ the parasitics, the timing views, the clock tree and the scan chains are new, an
        - 124
 
   The order of flops along each chain, and with it the test patterns, follow the new placement.
-- The clock latencies and the boundary arcs are those of release 1.3's views: make view-arcs on
-  build/rsu_compact/views for the arcs, and the clock-slew script of make compact-checks on the parasitics of
-  the derivative's sign-off for the latencies. The chip balances its clock to them as for A0.
-- The figures below, from release 1.2's layout, are kept for comparison with A0 and do not describe release
-  1.3's views.
+- The clock latencies and the boundary arcs below are those of release 1.3's views and replace release 1.2's.
+  The chip balances its clock to them as for A0.
 
-Boundary arcs of release 1.2's derivative views beside A0's (make view-arcs, on the derivative's views of commit
-3fa5a0d's layout, which the release build of release 1.2 rebuilt byte for byte), worst bit of each bus at the
-smallest slew and load of the tables:
+Boundary arcs of the base layers' views beside A0's (make view-arcs, on build/rsu_compact/views of this build,
+with the flow of commit 0b0784e), worst bit of each bus at the smallest slew and load of the tables:
 
 .. list-table::
    :header-rows: 1
@@ -580,57 +576,58 @@ smallest slew and load of the tables:
      - TT
      - FF
    * - col_data hold after clk
-     - 165.3 (172.6) ps
-     - 134.3 (142.3) ps
-     - 118.2 (125.1) ps
+     - 152.3 (172.6) ps
+     - 128.4 (142.3) ps
+     - 114.9 (125.1) ps
    * - col_valid and col_last hold after clk
-     - 144.9 (168.2) ps
-     - 121.8 (135.4) ps
-     - 112.5 (121.3) ps
+     - 165.7 (168.2) ps
+     - 136.2 (135.4) ps
+     - 120.4 (121.3) ps
    * - chal_data hold after clk
-     - 167.2 (186.2) ps
-     - 134.8 (148.0) ps
-     - 117.7 (128.5) ps
+     - 156.4 (186.2) ps
+     - 129.3 (148.0) ps
+     - 115.7 (128.5) ps
    * - chal_valid hold after clk
-     - 124.2 (142.6) ps
-     - 102.9 (115.8) ps
-     - 92.7 (102.8) ps
+     - 112.7 (142.6) ps
+     - 95.8 (115.8) ps
+     - 86.9 (102.8) ps
    * - res_ready hold after clk
-     - 152.2 (183.0) ps
-     - 123.6 (144.3) ps
-     - 110.5 (123.3) ps
+     - 161.5 (183.0) ps
+     - 127.3 (144.3) ps
+     - 109.8 (123.3) ps
    * - reg_addr, reg_req, reg_wdata, reg_write hold after reg_clk
-     - 19.3 (16.4) ps
-     - 17.6 (18.5) ps
-     - 17.4 (16.5) ps
+     - 4.2 (16.4) ps
+     - 8.6 (18.5) ps
+     - 14.8 (16.5) ps
    * - clk to res_data
-     - 338.7 to 439.0 (368.0 to 593.7) ps
-     - 246.6 to 312.1 (268.8 to 410.6) ps
-     - 195.1 to 241.8 (212.0 to 307.9) ps
+     - 357.1 to 465.9 (368.0 to 593.7) ps
+     - 260.2 to 327.6 (268.8 to 410.6) ps
+     - 205.5 to 250.3 (212.0 to 307.9) ps
    * - clk to res_valid and res_last
-     - 431.5 to 447.3 (429.6 to 457.1) ps
-     - 311.3 to 317.7 (307.5 to 325.1) ps
-     - 242.4 to 245.6 (238.7 to 251.2) ps
+     - 452.2 to 475.5 (429.6 to 457.1) ps
+     - 324.4 to 335.2 (307.5 to 325.1) ps
+     - 251.1 to 256.6 (238.7 to 251.2) ps
    * - clk to col_ready, chal_ready
-     - 405.2 to 424.3 (415.1 to 474.1) ps
-     - 294.4 to 306.2 (302.2 to 335.4) ps
-     - 232.4 to 241.0 (238.6 to 257.6) ps
+     - 412.5 to 459.9 (415.1 to 474.1) ps
+     - 298.0 to 328.5 (302.2 to 335.4) ps
+     - 232.9 to 255.0 (238.6 to 257.6) ps
    * - reg_clk to reg_rdata and reg_ack
-     - 172.8 to 239.8 (168.9 to 197.3) ps
-     - 121.1 to 162.9 (118.1 to 134.6) ps
-     - 91.0 to 119.3 (88.9 to 99.6) ps
+     - 182.8 to 241.3 (168.9 to 197.3) ps
+     - 127.4 to 163.7 (118.1 to 134.6) ps
+     - 95.9 to 120.5 (88.9 to 99.6) ps
 
-In release 1.2's layout a sender whose column data or valid changed less than 119 ps after clk at the pin at FF
-(166 ps at SS), or whose challenge data changed less than 118 ps (168 ps at SS), broke hold inside the derivative.
+A sender whose column data, valid or last changes less than 121 ps after clk at the pin at FF (166 ps at SS),
+or whose challenge data changes less than 116 ps (157 ps at SS), breaks hold inside the derivative.
 
-In release 1.2's layout the derivative's clock insertion delay from clk to the registers and SRAMs was 231.7 to
-275.3 ps at SS (mean 259.8), 169.5 to 205.0 ps at TT (mean 192.7) and 135.6 to 167.3 ps at FF (mean 156.4), and
-from reg_clk 66.0, 48.9 and 39.5 ps (own clock-slew script of make compact-checks, on the parasitics of its
-sign-off in the release build of release 1.2), against A0's means of 260, 196 and 161 ps.
+The derivative's clock insertion delay from clk to its 15,051 register and 12 SRAM clock pins is 248.1 to
+281.8 ps at SS (mean 265.2), 182.4 to 205.9 ps at TT (mean 195.4) and 146.9 to 168.9 ps at FF (mean 157.5), and
+from reg_clk to its 124 registers 64.9, 48.0 and 38.9 ps on average, in both modes (own clock-slew script in the
+base's own checks of this build, make compact-checks, on the parasitics of its sign-off). A0's means are 260, 196
+and 161 ps.
 
-- Power on the workload was 129.5 mW at TT (A0 128.6 mW) in the derivative's sign-off of release 1.2, of which
-  about 106 mW are the SRAMs at 6 mW each, and static IR drop 1.42% on VDD and 1.18% on VSS (limit 3%). Both
-  rest on the typical-only SRAM views and are estimates.
+- Power on the workload is 130.3 mW at TT (A0 128.6 mW) in the base's sign-off of this build, of which 106.0 mW
+  are the SRAMs, and static IR drop 1.42% on VDD (9.95 mV) and 1.18% on VSS (8.25 mV) in the same run (limit
+  3%). Both rest on the typical-only SRAM views and are estimates.
 - Against the 1.0 GHz part, the derivative differs in its outline, pin positions, floorplan, grid extent, spare
   cells, netlist after layout, parasitics, timing views and scan chains (length and order); its RTL, ports,
   protocols, budgets, clocks and reset rules are A0's.
@@ -679,5 +676,43 @@ Its LEF has the base's outline and the base's 744 pins shape for shape, the M9 s
 routing blockages that the LEF draws over the block differ on M3 to M7 where the stepping's new wires run, so the
 chip takes the stepping's LEF with its other views. The netlist, SPEF, Liberty and SDC views are the stepping's
 own, timed against the base's constraint files, and its clock latencies and boundary arcs come from those
-views. Its own checks hold its hold slack at FF to at least 7 ps at every end launched inside the block and 3 ps
-at every end launched at an input port, as the base's checks do (RSU specification, metal stepping).
+views.
+
+The stepping's views give the base's boundary arcs (make view-arcs, on build/rsu_compact_m1/views of this build,
+with the flow of commit 0b0784e) except for these, which move by 0.3 ps at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc, stepping (base layers)
+     - SS
+     - TT
+     - FF
+   * - col_valid and col_last hold after clk
+     - 165.8 (165.7) ps
+     - 136.2 (136.2) ps
+     - 120.4 (120.4) ps
+   * - reg_addr, reg_req, reg_wdata, reg_write hold after reg_clk
+     - 4.3 (4.2) ps
+     - 8.6 (8.6) ps
+     - 14.8 (14.8) ps
+   * - clk to col_ready, chal_ready
+     - 412.5 to 460.1 (412.5 to 459.9) ps
+     - 298.0 to 328.6 (298.0 to 328.5) ps
+     - 232.9 to 255.1 (232.9 to 255.0) ps
+   * - reg_clk to reg_rdata and reg_ack
+     - 182.8 to 241.6 (182.8 to 241.3) ps
+     - 127.4 to 163.9 (127.4 to 163.7) ps
+     - 95.9 to 120.7 (95.9 to 120.5) ps
+
+Its clock latencies were not measured on its own parasitics in this build. Its clock tree is the base's cell for
+cell and wire for wire, since no clock net is among the changed nets and the held-wire check found every other
+net wired as in the base. In sign-off's slack and electrical checks of this build the stepping has the base's
+worst setup (+48.9 ps at SS) and hold (+4.4 ps at FF in shift mode) and no pin over the 110 ps slew limit. Its
+full sign-off has not finished on this layout.
+
+Its own checks hold its hold slack at FF to at least 7 ps at every end launched inside the block and 3 ps at
+every end launched at an input port, as the base's checks do (RSU specification, metal stepping). They have not
+run on the stepping in this build, and the base's own checks of this build measured 6.98 ps at the worst end
+inside the block, under that bar.

@@ -1160,10 +1160,11 @@ the base layers' layout.
 The mix follows the fixes that we expect at each place. A fix at a port or in control logic is a condition of a
 few gates and perhaps a flop. A fix in a datapath is a bit fix in an XOR tree or a changed mux select, which
 needs XOR, XNOR and AO22 gates (an AO22 with an inverter is a 2:1 mux). The fixes of release 1.3 are the worked
-case. E1's fix at the column port takes an inverter, an AO22, an AND2, an XOR2 and a NOR2 and moves one pin of a
-base gate, and the revision change takes one AO21 and a tie (metal stepping, below). Both fit in the clusters
-where they land with room for a second fix. Every spare is RVT at x1 or x2, because the flow's dont-use list bars
-the xp sizes.
+case. E1's fix takes an inverter, an AO22 and a buffer from the register port's cluster, beside the ingress skid
+registers, and an AND2, an XOR2 and a NOR2 from the sequencer's cluster, beside the port count, and moves one pin
+of a base gate. The revision change takes one AO21 and the tie of the sequencer's cluster (metal stepping,
+below). The two clusters keep 13 and 12 of their 16 spares free. Every spare is RVT at x1 or x2, because the
+flow's dont-use list bars the xp sizes.
 
 In all, 14 clusters hold 189 spare cells (23.8 um2), 112 in the control and register clusters and 77 in the
 datapath clusters, with one tie cell a cluster, 203 instances. 14 of the spares are flops, 13 on clk and one on
@@ -1185,7 +1186,7 @@ reg_clk.
 Our own spare check holds every layout to its plan after the tree, the repairs and the fill: each cluster's
 cells and its one tie cell stand in the final DEF,
 every gate input is on the tie net with its output open, every spare flop is on a chain and on a net of the
-clock tree, and no more spares carry logic than the configuration allows (none in the base, six in the
+clock tree, and no more spares carry logic than the configuration allows (none in the base, seven in the
 stepping).
 
 The band had little room for spares (RSU design review, M4). It is placed at 0.60, and release 1.2's layout
@@ -1250,7 +1251,14 @@ The ECO has three stages on the base's routed database:
 - A final stage reads the spliced DEF back into a database for the GDS, the netlist and the views, which are
   timed against the base's constraint files.
 
-Every flop has only QN, so the spares work on inverted levels. The connections, with the base's names:
+Every flop has only QN, so the spares work on inverted levels. Each gate is taken from the cluster beside its
+inputs. The skid registers of the column ingress (skid_valid at (7.83, 194.94) um, skid_data[256] at
+(7.56, 194.40), out_data[256] at (6.43, 193.86)) stand at the north end of the west strip, beside the register
+port's cluster at (4.28, 192.78). The port count logic (the port tag gate _111260_ at (54.92, 186.30),
+port_accept_seen at (53.62, 186.03)) and framing_error's gate _120557_ at (73.01, 191.97) stand beside the
+sequencer's cluster at (54.16, 179.66), and so do the revision's gate _110020_ at (63.07, 195.21) and the
+reg_rdata[9] flop at (62.48, 194.13). The one long wire, the arrived col_last from the north-west corner to the
+sequencer's cluster, is driven by a spare BUFx2. The connections, with the base's names:
 
 .. list-table::
    :header-rows: 1
@@ -1262,29 +1270,34 @@ Every flop has only QN, so the spares work on inverted levels. The connections, 
      - Inputs
      - Output net
    * - E1
-     - spare_ingress_0, INVx1
+     - spare_register_0, INVx1
      - skid_valid, from its flop's QN
      - A skid_valid QN (_015106_)
      - eco_skid_valid
    * - E1
-     - spare_ingress_12, AO22x1
+     - spare_register_12, AO22x1
      - inverted col_last of the arrived beat: the skid entry's bit 256 when the skid is valid, else the output
        register's
      - A1 eco_skid_valid, A2 skid_data[256] QN (_011366_), B1 _015106_, B2 out_data[256] QN (_010853_)
+     - eco_arrived_last_n_local
+   * - E1
+     - spare_register_2, BUFx2
+     - drives the inverted col_last from the north-west corner to the sequencer's cluster
+     - A eco_arrived_last_n_local
      - eco_arrived_last_n
    * - E1
-     - spare_ingress_7, AND2x2
+     - spare_sequencer_7, AND2x2
      - port_accept_seen and port_count = 511, from the two inputs of the port tag gate _111260_ (port_count[8],
        and port_accept_seen with port_count[7:0] = 255)
      - A _031963_, B _032424_
      - eco_port_at_last
    * - E1
-     - spare_ingress_13, XOR2x1
+     - spare_sequencer_13, XOR2x1
      - 1 where col_last agrees with the port count
      - A eco_port_at_last, B eco_arrived_last_n
      - eco_last_agrees
    * - E1
-     - spare_ingress_5, NOR2x1
+     - spare_sequencer_5, NOR2x1
      - port_misframed: a beat was accepted and its col_last disagrees
      - A port_accept_seen QN (_015115_), B eco_last_agrees
      - eco_port_misframed
@@ -1296,11 +1309,11 @@ Every flop has only QN, so the spares work on inverted levels. The connections, 
      - as before
    * - E2
      - _110020_, AO332 of read-data bit 8
-     - pin A2 moves from address = ID (_052056_) to the register cluster's tie net, so bit 8 loses the ID term
-     - A2 spare_register_low
+     - pin A2 moves from address = ID (_052056_) to the sequencer cluster's tie net, so bit 8 loses the ID term
+     - A2 spare_sequencer_low
      - as before
    * - E2
-     - spare_register_11, AO21x1
+     - spare_sequencer_11, AO21x1
      - bit 9's next value gains respond and address = ID
      - A1 respond (_032051_), A2 _052056_, B the old next value (_052061_)
      - eco_rdata9_next
@@ -1310,10 +1323,17 @@ Every flop has only QN, so the spares work on inverted levels. The connections, 
      - D eco_rdata9_next
      - as before
 
-The stepping uses six spares, five in the ingress cluster and one in the register cluster, and moves two pins of
-base gates and the bit-9 flop's D. 18 nets change: 6 new ones, and 12 that gain or lose pins, among them the two
-tie nets and _063301_, which keeps only its driver. 183 spares, all 14 flops among them, stay free for later
-steppings.
+The stepping uses seven spares, three in the register port's cluster and four in the sequencer's, and moves two
+pins of base gates and the bit-9 flop's D. 19 nets change: 7 new ones, and 12 that gain or lose pins, among them
+the two tie nets and _063301_, which keeps only its driver. 182 spares, all 14 flops among them, stay free for
+later steppings.
+
+A first assignment took the five E1 gates from the ingress cluster at (5.94, 116.51) um, the middle of the column
+data pins, 70 to 80 um south of both ends of the fix. Its long nets left 47 pins over the 110 ps slew limit at
+SS, so it was replaced by the assignment above (metal stepping run record, failed runs). This shows a weakness of
+the base's spare plan. The ingress port cluster stands at the middle of the 256 data pins, while the ingress
+control registers, which a protocol fix needs, stand at the north end of the strip. A later base should place
+each port cluster at its port's control registers. The base of release 1.3 is not changed for it.
 
 What stays frozen is what sign-off's frozen check holds to the base's final DEF with base_layers: every cell,
 fill included, with its master and place, the pins and their order along each edge, the outline, the clock tree
@@ -1333,7 +1353,7 @@ Our own hold-reserve check runs in the own checks of the base and of the steppin
 
 The stepping's wires differ from the base's on M2 to M7 and on the vias V1 to V6, so those are the masks that it
 changes. M1, M8, M9, V7 and V8 are the base's, because signals are routed on M2 to M7 and M8 and M9 carry only
-the supply mesh. The E1 net from the ingress cluster, at x about 6 um, to framing_error's gate at about
-(71.7, 191.4) um crosses the transpose column, which blocks M1 to M4, so it climbs to M5 and M6, and the router
-takes M7 for a few segments. The revision's nets run along the north edge on M2 to M4. The run record of the
-stepping gives the shapes by layer.
+the supply mesh. The arrived col_last runs east on M4 in the strip between the transpose column's top edge and
+the core's north edge. The column blocks M1 to M4, so where the wire turns south over the column's north-east
+corner it climbs to M5 and M6, and it reaches the sequencer's cluster on M5. The router takes M7 for a few
+shapes. The run record of the stepping gives the shapes by layer.
