@@ -6,7 +6,11 @@ source flow/rsu/clock.tcl
 source flow/rsu/route.tcl
 set_thread_count $thread_count
 read_timing
-read_db [layout_dir]/detail_route.odb
+
+# A layout may mend a second time on the first mend's routes (flow/hold_mend_again.tcl).
+set mend_from [expr {[info exists hold_mend_from] ? $hold_mend_from : "detail_route"}]
+set mend_to [expr {[info exists hold_mend_to] ? $hold_mend_to : "hold_mend"}]
+read_db [layout_dir]/$mend_from.odb
 set block [ord::get_db_block]
 
 # MODES AND PARASITICS
@@ -20,11 +24,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_mode func
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [layout_dir]/hold_mend.spef
+write_spef [layout_dir]/$mend_to.spef
 set scenes {}
 foreach corner $corners {
-  read_spef -corner $corner [layout_dir]/hold_mend.spef
-  read_spef -name shift_$corner [layout_dir]/hold_mend.spef
+  read_spef -corner $corner [layout_dir]/$mend_to.spef
+  read_spef -name shift_$corner [layout_dir]/$mend_to.spef
   define_scene shift_$corner -mode shift -liberty [liberty_files $corner] -spef shift_$corner
   lappend scenes func $corner $corner shift $corner shift_$corner
 }
@@ -168,12 +172,12 @@ foreach inst $new_cells {
 }
 global_route -end_incremental
 set_thread_count $route_threads
-detailed_route -droute_end_iter $route_end_iteration -output_drc [layout_dir]/hold_mend_drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_end_iteration -output_drc [layout_dir]/${mend_to}_drc.rpt -verbose 1
 set_thread_count $thread_count
 
 # RESULT
-save_stage hold_mend
-write_report hold_mend.rpt "ends under $hold_mend_margin ps of hold slack from a port or $hold_mend_register_margin ps from inside the block: [dict size $short]
+save_stage $mend_to
+write_report $mend_to.rpt "ends under $hold_mend_margin ps of hold slack from a port or $hold_mend_register_margin ps from inside the block: [dict size $short]
 mended [llength $mended]:
   [join $mended "\n  "]
 left, for want of setup slack [llength $left]:

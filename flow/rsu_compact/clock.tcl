@@ -12,10 +12,11 @@ set hold_margin 2
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # HOLD MEND ON ROUTES
-# 12 ps by the router's estimate at ends launched inside the block, which keeps the metal
-# stepping its 7 ps there: at 10 ps, as in the grade, sign-off read 6.98 ps at an SRAM data pin
-# of the first base of release 1.3. Ends whose hold path starts at an input port keep 3 ps,
-# since the port's minimum input delay decides hold there.
+# 12 ps by the router's estimate at ends launched inside the block, in two rounds, which keeps
+# the metal stepping its 7 ps there: with one round at 10 ps or 12 ps sign-off read 6.98 ps at
+# an SRAM data pin of release 1.3's base, which its one mend cell had not lifted far enough
+# (tools/compact.mk runs the second round). Ends whose hold path starts at an input port keep
+# 3 ps, since the port's minimum input delay decides hold there.
 set hold_mend_margin 3               ;# ps, ends whose hold path starts at an input port
 set hold_mend_register_margin 12     ;# ps, ends launched inside the block
 set hold_mend_paths 20               ;# paths from different start pins read at each end
