@@ -60,6 +60,7 @@ $(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(LAYOUT_DIR)/glob
 LAYOUT_FINAL_START ?= detail_route
 export LAYOUT_FINAL_START
 $(eval $(call layout_stage,hold_mend,flow/hold_mend.tcl,$(LAYOUT_DIR)/detail_route.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/hold_mend.odb $(LAYOUT_DIR)/hold_mend.rpt))
+$(eval $(call layout_stage,hold_mend_again,flow/hold_mend_again.tcl,$(LAYOUT_DIR)/hold_mend.odb flow/hold_mend.tcl $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/hold_mend_again.odb $(LAYOUT_DIR)/hold_mend_again.rpt))
 $(eval $(call layout_stage,final,flow/final.tcl,$(LAYOUT_DIR)/$(LAYOUT_FINAL_START).odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.rpt))
 
 # GDS
