@@ -53,17 +53,34 @@ rsu_b0,wire_length_um,935372
 rsu_compact,bench_chunk_cycles,22741
 rsu_compact,bench_round_overhead_cycles,9
 rsu_compact,bench_subfield_multipliers,32
-rsu_compact,cell_area_um2,14562
+rsu_compact,cell_area_um2,14930.4
 rsu_compact,chunk_cycles_beyond_array,6357
 rsu_compact,core_area_um2,47517.8
 rsu_compact,die_area_um2,49646.8
 rsu_compact,excepted_endpoints,112
 rsu_compact,exceptions,9
-rsu_compact,hold_slack_ns,0.005998
+rsu_compact,hold_slack_ns,0.004414
 rsu_compact,max_delays_ns,1
 rsu_compact,period_ns,1
-rsu_compact,power_mw,129.542
-rsu_compact,setup_slack_ns,0.051766
+rsu_compact,power_mw,130.33
+rsu_compact,setup_slack_ns,0.048892
 rsu_compact,synth_cells,71967
-rsu_compact,timed_endpoints,65832
-rsu_compact,wire_length_um,935376
+rsu_compact,timed_endpoints,65860
+rsu_compact,wire_length_um,971339
+rsu_compact_m1,bench_chunk_cycles,22741
+rsu_compact_m1,bench_round_overhead_cycles,9
+rsu_compact_m1,bench_subfield_multipliers,32
+rsu_compact_m1,cell_area_um2,14930.4
+rsu_compact_m1,chunk_cycles_beyond_array,6357
+rsu_compact_m1,core_area_um2,47517.8
+rsu_compact_m1,die_area_um2,49646.8
+rsu_compact_m1,excepted_endpoints,112
+rsu_compact_m1,exceptions,9
+rsu_compact_m1,hold_slack_ns,0.004447
+rsu_compact_m1,max_delays_ns,1
+rsu_compact_m1,period_ns,1
+rsu_compact_m1,power_mw,130.331
+rsu_compact_m1,setup_slack_ns,0.048892
+rsu_compact_m1,synth_cells,72354
+rsu_compact_m1,timed_endpoints,65860
+rsu_compact_m1,wire_length_um,971540
