@@ -257,3 +257,53 @@ once its lane ended and B0's once B0's sign-off ended, so that at most three sig
                  (08:04 to 08:56, lock, frozen, goals and record passed, record 19 of 19 items)
 
 With three sign-off runs at once each took 47 to 60 minutes.
+
+Release 1.3, the base layers and the metal stepping
+---------------------------------------------------
+
+Release 1.3's base layers and metal stepping were signed off in the working build, one whole run each, with
+``--record``. Their layouts follow commit 60d889f's flow, and a clean clone of that commit with build/ empty
+rebuilt both byte for byte::
+
+    16441e3cc3ec79e5dd4b3cd840d9148d5efbd92c6193ec10a85963547c8800bd  build/rsu_compact/layout/final.def
+    4c59e4f6ad5a7c5e0afb3eeb21a2ea8e6a07874b968911f655fd3c446ad5909c  build/rsu_compact_m1/layout/final.def
+    b48fa8fca273e6c58c98fa7e33294c9802a97c1c3b0e74ba71c982a7cd54f63e  build/rsu_compact_m1/synth/rsu.v
+
+The GDS files differ between the two builds because each carries the time it was written.
+
+.. code-block:: text
+
+    rsu_compact     SIGNOFF PASS rsu_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+                    (16:31 to 17:08, beside the stepping's run)
+    make compact-checks                    checks: PASS
+    rsu_compact_m1  SIGNOFF PASS rsu_compact_m1: 30 passed; not applicable: antenna, levels, faults, record
+                    (16:32 to 17:22, -j 3)
+    make step-checks                       checks: PASS
+
+The stepping's frozen check read the base's routed DEF::
+
+    PASS  frozen       6 of 6 items passed
+            base_layers 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes,
+            clock_tree 0 changes, ports 0 changes
+    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=19
+
+Main figures (base, then stepping)::
+
+    setup_slack_ns=0.048891 hold_slack_ns=0.004414 cell_area_um2=14930 power_mw=130.33 ir_drop_pct=1.42
+    setup_slack_ns=0.048892 hold_slack_ns=0.004447 cell_area_um2=14930 power_mw=130.33 ir_drop_pct=1.42
+
+Before these, the base was laid out and signed off twice and the stepping's ECO was run three times
+(runs/compact.rst, runs/stepping.rst). The first base passed sign-off but its own hold-reserve check read
+6.98 ps at an SRAM data pin against 7 ps, and so did the second, whose mend had the same one cell at that pin.
+The mend on routes now runs twice. The first stepping's assignment failed sign-off on 47 pins over the 110 ps
+slew limit, and took its gates again beside their inputs.
+
+A0, B0 and the 1.2 GHz grade were not signed off again. A clean clone of commit 00d5614 with build/ empty
+rebuilt A0's netlist and DEF, B0's DEF and the grade's DEF equal to release 1.2's (1a6c4c1a..., 856788b7...,
+2272a357..., 68d6c0bb...), and the grade again at commit 60d889f after the hold mend's script changed
+(68d6c0bb...). Their erratum runs pass on the RTL and on the rebuilt final netlists at revision 0x01.
+
+The release build, one ``make signoff SIGNOFF_FLAGS=--release`` of all five configurations from a clean
+checkout with build/ empty, was not run in this release, so its run time and peak memory are not measured.
+With today's figures we expect about two and a half to three hours: the layouts take minutes (A0 to GDS in
+about 17 minutes, the base in about 5), and the five sign-off runs, 37 to 50 minutes each, go two at a time.
