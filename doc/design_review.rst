@@ -376,7 +376,8 @@ change, and A0's coverage and mutants.
      - A release signs off each configuration once, with the release bars, from record rows committed from
        layouts that the clean build reproduces byte for byte. make signoff runs four lanes with two sign-off
        slots, and SIGNOFF_FLAGS=--release gives the release bars.
-     - the release build's time and peak memory. That build has not run yet, so the fix is not yet shown to fit
+     - the release build's time and peak memory. The release build was not run in release 1.3, so the fix is
+       not shown to fit
    * - M3
      - The metal change can eat the last of the hold room inside the block. The derivative's worst end launched
        inside the block is +7.3 ps at FF (a corner-turn scan hop in the column packer), where timing of the
@@ -386,7 +387,9 @@ change, and A0's coverage and mutants.
      - The base keeps a reserve there as sign-off measures it, the stepping reroutes only its changed nets with
        every other wire held, and both are held to 7 ps inside the block and 3 ps at ports at FF.
      - the hold-reserve check (checks/hold_reserve.tcl) in the stepping's and the base's own checks, and
-       sign-off hold at FF in both modes
+       sign-off hold at FF in both modes. Both pass in release 1.3 (make step-checks and the stepping's
+       sign-off): the stepping keeps 9.5 ps inside the block and 4.4 ps at ports, as its base does, whose mend
+       on routes now runs in two rounds
    * - M4
      - The band had no measured room for spare cells. It is placed at 0.60 and measured 0.595, about 60 to
        110 um2 below the floorplan check's bar. Twenty clusters of about 4 um2 over the array, the sumcheck and

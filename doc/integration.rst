@@ -243,9 +243,9 @@ or whose challenge data changes less than 129 ps (186 ps at SS), breaks hold ins
 Hold inside the block is signed off with the block's own constraints, from its clock pins with the driving cell
 and slew that they state. Timing of a whole chip with the block's netlist and SPEF in it can read that hold a
 few ps worse: the sign-off command's notes on closing (asap7, at 20,000 cells and more) report 4 to 6 ps on this
-kit. The block's own worst hold slack at FF, with its hold uncertainty counted (5 ps A0, 10 ps B0 and grade),
-on paths launched inside the block, and on paths from an input port, whose hold is the constraints' minimum
-input delay and which the chip's own timing of the sender replaces:
+kit. The block's own worst hold slack at FF, with its hold uncertainty counted (5 ps A0, 10 ps B0, the grade
+and the compact derivative), on paths launched inside the block, and on paths from an input port, whose hold is
+the constraints' minimum input delay and which the chip's own timing of the sender replaces:
 
 - A0: +9.8 ps inside (a scan hop into a weight-store read register); from ports +0.5 ps, scan_in[1] into its
   chain's first flop in shift mode, and +9.7 ps, reg_req, in func.
@@ -254,6 +254,12 @@ input delay and which the chip's own timing of the sender replaces:
   SRAM view: an estimate); from ports +6.9 ps, scan_in[7] into its chain's first flop in shift mode. The
   grade's mend on routes keeps this room on purpose (the grade's run record, 1.2 GHz speed grade, hold room
   for chip timing).
+- Compact derivative, base layers of release 1.3: +9.5 ps inside (a scan hop from the weight expander's
+  multiplier into its challenge registers); from ports +4.4 ps, scan_in[7] in shift mode, and +6.8 ps,
+  reg_write, in func (own hold-reserve check of make compact-checks). Its mend on routes keeps this room in two
+  rounds (RSU specification, compact derivative, layout).
+- Compact derivative, metal stepping: +9.5 ps inside, from ports +4.4 ps in shift mode and +6.9 ps in func (own
+  hold-reserve check of make step-checks).
 
 Power feed
 ----------
@@ -565,7 +571,7 @@ the parasitics, the timing views, the clock tree and the scan chains are new, an
   The chip balances its clock to them as for A0.
 
 Boundary arcs of the base layers' views beside A0's (make view-arcs, on build/rsu_compact/views of this build,
-with the flow of commit 0b0784e), worst bit of each bus at the smallest slew and load of the tables:
+with the flow of commit 60d889f), worst bit of each bus at the smallest slew and load of the tables:
 
 .. list-table::
    :header-rows: 1
@@ -628,6 +634,12 @@ and 161 ps.
 - Power on the workload is 130.3 mW at TT (A0 128.6 mW) in the base's sign-off of this build, of which 106.0 mW
   are the SRAMs, and static IR drop 1.42% on VDD (9.95 mV) and 1.18% on VSS (8.25 mV) in the same run (limit
   3%). Both rest on the typical-only SRAM views and are estimates.
+- That sign-off (signoff/rsu_compact.toml, on the layout of commit 60d889f's flow) ended SIGNOFF PASS with 29
+  checks passed. Its worst setup is +48.9 ps at SS and its worst hold +4.4 ps at FF in shift mode (scan_in[7]).
+- The base's own checks (make compact-checks) pass on the same layout and parasitics: utilization 62.42%, SLVT
+  0.76% of cells, hold buffers 1.44% of cell area, clock slew at every tree pin, all eight chains shifted, the
+  four-state run, the pins against A0's, the 203 spare instances in place and unused, the hold reserve at FF
+  and the erratum run at revision 1 on the RTL and on the final netlist.
 - Against the 1.0 GHz part, the derivative differs in its outline, pin positions, floorplan, grid extent, spare
   cells, netlist after layout, parasitics, timing views and scan chains (length and order); its RTL, ports,
   protocols, budgets, clocks and reset rules are A0's.
@@ -679,7 +691,7 @@ own, timed against the base's constraint files, and its clock latencies and boun
 views.
 
 The stepping's views give the base's boundary arcs (make view-arcs, on build/rsu_compact_m1/views of this build,
-with the flow of commit 0b0784e) except for these, which move by 0.3 ps at most:
+with the flow of commit 60d889f) except for these, which move by 0.3 ps at most:
 
 .. list-table::
    :header-rows: 1
@@ -706,13 +718,17 @@ with the flow of commit 0b0784e) except for these, which move by 0.3 ps at most:
      - 127.4 to 163.9 (127.4 to 163.7) ps
      - 95.9 to 120.7 (95.9 to 120.5) ps
 
-Its clock latencies were not measured on its own parasitics in this build. Its clock tree is the base's cell for
-cell and wire for wire, since no clock net is among the changed nets and the held-wire check found every other
-net wired as in the base. In sign-off's slack and electrical checks of this build the stepping has the base's
-worst setup (+48.9 ps at SS) and hold (+4.4 ps at FF in shift mode) and no pin over the 110 ps slew limit. Its
-full sign-off has not finished on this layout.
+Its clock tree is the base's cell for cell and wire for wire, since no clock net is among the changed nets and
+the held-wire check found every other net wired as in the base. On its own parasitics (own clock-slew script of
+make step-checks) its insertion delay from clk is the base's, 248.1 to 281.8 ps at SS (mean 265.2), 195.4 ps at
+TT and 157.5 ps at FF on average, and from reg_clk 65.0, 48.0 and 38.9 ps, within 0.1 ps of the base's.
 
-Its own checks hold its hold slack at FF to at least 7 ps at every end launched inside the block and 3 ps at
-every end launched at an input port, as the base's checks do (RSU specification, metal stepping). They have not
-run on the stepping in this build, and the base's own checks of this build measured 6.98 ps at the worst end
-inside the block, under that bar.
+The stepping's sign-off in this build (signoff/rsu_compact_m1.toml, on base layers of commit 60d889f's flow)
+ended SIGNOFF PASS with 30 checks passed, its frozen check among them with no change to the base layers, pins,
+pin order, outline, clock tree or ports. Its worst setup is +48.9 ps at SS, its worst hold +4.4 ps at FF in
+shift mode, and its worst data slew 105.0 ps at SS, all as in the base.
+
+Its own checks (make step-checks) pass. They hold its hold slack at FF to at least 7 ps at every end launched
+inside the block and 3 ps at every end launched at an input port, as the base's checks do (RSU specification,
+metal stepping), and read 9.54 ps inside the block and 6.86 ps (func) and 4.45 ps (shift) at ports, against the
+base's 9.54, 6.83 and 4.41 ps.

@@ -1064,9 +1064,14 @@ Layout
 - Global placement aims at a density of 0.60 (A0: 0.62), which spreads the band, whose vertical layers
   overflowed at 0.62. The router keeps one more M3 track in twenty than the grade (cut 0.25).
 - The late stages (hold in shift mode, the mend on routes) read the derivative's own mode files.
-- Hold is repaired as in the grade: to 2 ps past the 10 ps uncertainty, with no padding of ends that meet it, and
-  a last stage on the routed database that keeps 10 ps at ends launched inside the block and 3 ps at ends
-  launched at an input port.
+- Hold is repaired as in the grade: to 2 ps past the 10 ps uncertainty, with no padding of ends that meet it.
+- The mend on the routed database then runs in two rounds. Each round reads hold on the routed wires in both
+  modes at both corners, and gives one BUFx2 to every end under 12 ps on a path launched inside the block or
+  under 3 ps on a path from an input port, where the end has at least 50 ps of setup at SS. Only the new cells
+  are placed, and only the nets that reach them are routed again. The second round reads the first round's
+  routes, because one cell can leave an end short of the margin. In release 1.3 one round at 10 ps, and then
+  one at 12 ps, left an SRAM data pin at 6.98 ps in sign-off, under the stepping's 7 ps. The second round gave
+  it a second cell (compact derivative run record, release 1.3).
 - Every stage runs on 4 threads.
 
 Spare cells
@@ -1187,7 +1192,8 @@ Our own spare check holds every layout to its plan after the tree, the repairs a
 cells and its one tie cell stand in the final DEF,
 every gate input is on the tie net with its output open, every spare flop is on a chain and on a net of the
 clock tree, and no more spares carry logic than the configuration allows (none in the base, seven in the
-stepping).
+stepping). In release 1.3 it found all 203 instances in place in the base's final layout with none in use, and
+seven in use in the stepping's.
 
 The band had little room for spares (RSU design review, M4). It is placed at 0.60, and release 1.2's layout
 measured 0.595 (8,037 um2 of cells) against the floorplan check's bar of 0.60. Five datapath clusters stand in the
@@ -1350,6 +1356,9 @@ its changed nets. Both must keep, in both modes at FF, on sign-off's database an
   timing of the sender replaces
 
 Our own hold-reserve check runs in the own checks of the base and of the stepping and fails below either bar.
+Both passed in release 1.3 (make compact-checks and make step-checks on their sign-off databases). The base
+keeps 9.54 ps inside the block and 6.83 ps (func) and 4.41 ps (shift) at ports, and the stepping 9.54 ps, 6.86 ps
+and 4.45 ps. The base reaches this reserve with the mend's second round (layout, above).
 
 The stepping's wires differ from the base's on M2 to M7 and on the vias V1 to V6, so those are the masks that it
 changes. M1, M8, M9, V7 and V8 are the base's, because signals are routed on M2 to M7 and M8 and M9 carry only

@@ -400,10 +400,13 @@ over on its layer, and its detailed route must then end with no violation. The f
 where either fails. We record this as a deviation from zero overflow before detailed routing, which A0, B0 and
 the grade keep. Trial 2's plan is the base's.
 
-The base layers' layout in this build (the flow of commit 3d820b8) is trial 2: its spare report, placed report
-and detailed-route report equal trial 2's byte for byte. Its repaired global route ended with 4 tracks over, as
-allowed, and its detailed route with no violation. The flow's final report, whose slacks are the flow's own
-estimates::
+Base 1
+~~~~~~
+
+The base layers' first layout in this build, base 1 (the flow of commit 3d820b8), is trial 2: its spare report,
+placed report and detailed-route report equal trial 2's byte for byte. Its repaired global route ended with 4
+tracks over, as allowed, and its detailed route with no violation. The flow's final report, whose slacks are the
+flow's own estimates::
 
     standard cells 91276 (SLVT 0.8%), area 14883.7 um2, utilization 68.07%
     hold buffers 2378, 168.0 um2 (1.13% of cell area)
@@ -413,5 +416,153 @@ estimates::
 
 The scan chains came out at 2,150 flops (chains 0 to 5), 2,151 (chain 6) and 124 (chain 7), against 2,148 or
 2,149 and 123 in release 1.2's layout. The layout took about 8 minutes from the floorplan to the final stage at
-4 threads, and its views about 35 minutes, written in single-thread sessions one after another. The base's
-sign-off and own checks had not ended when this record was written, so their figures are not given here.
+4 threads, and its views about 35 minutes, written in single-thread sessions one after another. Base 1's
+sign-off ended SIGNOFF PASS with 29 checks passed (worst setup +48.9 ps at SS, worst hold +4.4 ps at FF in shift
+mode), but its own hold-reserve check failed (below).
+
+Base 2 and base 3: hold reserve inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Base 1's own checks read 6.98 ps of hold at FF at u_data_store.g_bank[1].u_sram.u_macro/wd_in[73], launched at
+u_data_store.request_wdata[201], against the 7 ps that the base and the stepping must keep at ends launched
+inside the block (RSU specification, metal stepping). Its ports kept 6.82 ps in func and 4.41 ps in shift,
+against 3 ps. Sign-off passed, because its hold bar is a slack of 0 with the 10 ps uncertainty counted.
+
+Base 2 (the flow of commit 8eb54bf) raised the mend's margin inside the block from 10 ps to 12 ps, still in one
+round. It mended 1,383 ends and added 557 hold buffers, and its sign-off passed again with 29 checks, but its own
+check read 6.98 ps at the same pin.
+
+Cause. The mend gives each short end one BUFx2 a round. In base 2 wd_in[73] stood at 2.74 ps by the flow's
+estimate before the mend and took its one cell. After the same first round in base 3 the flow's estimate read
+9.29 ps there, where base 2's sign-off read 6.98 ps, so the cell lifted the pin by about 6.5 ps and sign-off
+reads it about 2.3 ps below the estimate. A higher margin gives more ends their cell, but no end a second one.
+
+Fix. Base 3 (commits 49377c5 and 60d889f) runs the mend a second time on the first round's routes, with the same
+margins (make stage hold_mend_again, flow/hold_mend_again.tcl). Its first round mends the same 1,383 ends as
+base 2's. The second round found 84 ends under the margin, wd_in[73] first among the SRAM pins, and gave each a
+cell, with none left for want of setup (build/rsu_compact/layout/hold_mend_again.rpt)::
+
+    ends under 3 ps of hold slack from a port or 12 ps from inside the block: 84
+    mended 84:
+      u_weight_store.g_bank[3].u_sram.rdata[111]$_DFFE_PP_/SI (hold 7.759460 ps from inside, setup 797.4 ps)
+      u_data_store.g_bank[1].u_sram.u_macro/wd_in[73] (hold 9.291046 ps from inside, setup 699.21 ps)
+
+Base 3's own hold-reserve check, in make compact-checks on its sign-off database and FF parasitics::
+
+    hold reserve (mode func, corner FF): inside worst 9.54 ps, bar 7.0 ps, pass, u_expander.multiplier.p3_q[33][3]$_DFF_P_/QN to u_expander.g_challenge[1].value[103]$_DFF_P_/SI
+    hold reserve (mode func, corner FF): port worst 6.83 ps, bar 3.0 ps, pass, reg_write to u_reg_port.write$_DFF_P_/D
+    hold reserve (mode shift, corner FF): inside worst 9.54 ps, bar 7.0 ps, pass, u_expander.multiplier.p3_q[33][3]$_DFF_P_/QN to u_expander.g_challenge[1].value[103]$_DFF_P_/SI
+    hold reserve (mode shift, corner FF): port worst 4.41 ps, bar 3.0 ps, pass, scan_in[7] to u_reg_port.reg_rdata[19]$_DFFE_PP_/SI
+
+The worst end inside the block is now a scan hop in the weight expander, from its multiplier into a challenge
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - Base 1
+     - Base 2
+     - Base 3
+   * - flow
+     - commit 3d820b8
+     - commit 8eb54bf
+     - commit 60d889f
+   * - mend on routes
+     - one round, 10 ps inside
+     - one round, 12 ps inside
+     - two rounds, 12 ps inside
+   * - ends mended
+     - not recorded
+     - 1,383
+     - 1,383, then 84
+   * - hold buffers
+     - 2,378 (168.0 um2, 1.13%)
+     - 2,935 (208.7 um2, 1.40%)
+     - 3,019 (214.8 um2, 1.44%)
+   * - sign-off
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - hold reserve inside the block at FF (bar 7 ps)
+     - 6.98 ps at wd_in[73], FAIL
+     - 6.98 ps at wd_in[73], FAIL
+     - 9.54 ps, PASS
+   * - hold reserve at ports at FF, func and shift (bar 3 ps)
+     - 6.82 and 4.41 ps
+     - not kept
+     - 6.83 and 4.41 ps
+
+Base 3
+~~~~~~
+
+Base 3 is the base layers of release 1.3. The flow's final report, with the flow's own estimates::
+
+    standard cells 91917 (SLVT 0.8%), area 14930.4 um2, utilization 68.17%
+    hold buffers 3019, 214.8 um2 (1.44% of cell area)
+    setup at slow: worst slack 31.3 ps, TNS 0.0 ps
+    hold at slow: worst slack 28.9 ps, TNS 0.0 ps
+    hold at fast: worst slack 7.2 ps, TNS 0.0 ps
+
+Its sign-off (build/signoff/rsu_compact/report.json) ended SIGNOFF PASS with 29 checks passed, frozen, antenna,
+levels, faults and record not applicable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +48.9 ps
+     - +178.6 ps
+     - +233.5 ps
+   * - setup, shift
+     - +780.3 ps
+     - +856.2 ps
+     - +895.5 ps
+   * - hold, func
+     - +30.0 ps
+     - +18.4 ps
+     - +6.8 ps
+   * - hold, shift
+     - +25.4 ps
+     - +13.3 ps
+     - +4.4 ps (scan_in[7])
+
+- Worst data slew 105.0 ps at SS (limit 110 ps), clock-pin slew 44.7 ps at TT, clock skew 27.9 ps, port skew
+  9.6 ps, clock latency 265.2 ps at SS.
+- Static IR drop 1.42% on VDD and 1.18% on VSS, power 130.3 mW on the workload, both estimates on the
+  typical-only SRAM views.
+- 91,917 placed cells, 14,930 um2 of cells, 68.7% utilization as sign-off counts it.
+- Coverage 99.5% of lines and 99.1% of branches, mutants 30 of 30 and control mutants 17 of 20, router 0
+  violations, DRC and LVS passed.
+
+Its own checks (make compact-checks) passed: utilization 62.42%, SLVT 0.76% (694 cells), hold buffers 1.44%,
+clock slew at every tree pin 78.4, 69.4 and 66.9 ps at SS, TT and FF in both modes, all 8 chains shifted
+(15,175 scan flops), the four-state run, the pins against A0's, 203 spare instances in place with none in use,
+the hold reserve above, and the erratum run at revision 1 on the RTL and on the final netlist. The insertion
+delays are base 1's, because the mend adds no clock cell.
+
+The cell account of the routed base 3 (checks/cell_account.py): 15,302 RTL registers and clock gates, 56,656
+cells of synthesis logic, 14,508 of slew and load repair (1,741 um2), 3,019 hold buffers, 852 of the clock tree,
+700 port buffers, 676 of the scan enable tree and scan-out gates, 203 spare cells and ties (24.5 um2) and 1 tie,
+91,917 standard cells without taps and fill.
+
+Reproduction
+~~~~~~~~~~~~
+
+Clean clones with an empty build/ laid out the same databases as the working build:
+
+- Commit 00d5614: A0's synthesized netlist (sha256 1a6c4c1a...), A0's routed DEF (856788b7...), B0's routed DEF
+  (2272a357...) and the grade's routed DEF (68d6c0bb...), each equal to release 1.2's. At commit 60d889f the
+  grade's routed DEF is again 68d6c0bb..., so the mend script's change left the grade as it was.
+- Commit 60d889f: base 3's routed DEF (16441e3c...), the stepping's routed DEF (4c59e4f6...) and the stepping's
+  reference netlist (b48fa8fc...). The GDS files differ, because they carry their write time.
+- The erratum runs passed at revision 1 on A0's, B0's and the grade's RTL and final netlists of the clean clone.
+
+Not run: the release build (make signoff SIGNOFF_FLAGS=--release from a clean checkout), so M2 stays open, and
+the sign-off of A0, B0 and the grade in release 1.3, whose layouts equal release 1.2's, whose sign-off passed.

@@ -278,3 +278,66 @@ standard-cell area in um2 without the macros (17,460 um2).
      - 4 tracks at global route
      - 0 (router)
      - 14,824
+   * - `compact 1.3, base 1 <compact.rst>`_ (mend one round at 10 ps), SIGNOFF PASS, own hold reserve FAIL
+     - 3d820b8
+     - sign-off, both modes, SS/TT/FF; own checks
+     - +48.9
+     - 0
+     - +6.8 (FF, port-launched; 6.98 inside the block, under 7)
+     - 4 tracks at global route
+     - 0 (router), DRC and LVS passed
+     - 14,884
+   * - `compact 1.3, base 2 <compact.rst>`_ (mend one round at 12 ps), SIGNOFF PASS, own hold reserve FAIL
+     - 8eb54bf
+     - sign-off, both modes, SS/TT/FF; own checks
+     - not kept
+     - 0
+     - 6.98 inside the block, under 7 (own check); the rest not kept
+     - not kept
+     - 0 (router), DRC and LVS passed
+     - not kept (hold buffers 208.7)
+   * - `compact 1.3, base 3 <compact.rst>`_ (mend two rounds at 12 ps), SIGNOFF PASS, own checks PASS
+     - 60d889f
+     - sign-off, both modes, SS/TT/FF; own checks
+     - +48.9
+     - 0
+     - +6.8 (FF, port-launched; +9.5 inside the block)
+     - 4 tracks at global route
+     - 0 (router), DRC and LVS passed
+     - 14,930
+   * - `stepping, run 1 <stepping.rst>`_ (first assignment, base 1), FAIL on electrical
+     - 00d5614
+     - sign-off, stopped after gatesim
+     - passed, not kept
+     - 0
+     - passed, not kept
+     - ECO route of 18 nets
+     - 0 (router and rule check); 47 pins over 110 ps of slew at SS
+     - 14,884 (base 1)
+   * - `stepping, run 2 <stepping.rst>`_ (second assignment, base 1)
+     - 0b0784e
+     - sign-off slack and electrical checks only
+     - +48.9
+     - 0
+     - +6.9 (func; +4.4 in shift)
+     - ECO route of 19 nets
+     - 0 (router and rule check)
+     - 14,884 (base 1)
+   * - `stepping, run 3 <stepping.rst>`_ (second assignment, base 2), stopped
+     - 8eb54bf base
+     - sign-off, stopped when the base's own hold reserve read 6.98 ps
+     - not kept
+     - not kept
+     - not kept
+     - ECO route of 19 nets
+     - not kept
+     - not kept
+   * - `stepping, run 4 <stepping.rst>`_ (second assignment, base 3), SIGNOFF PASS, own checks PASS
+     - 60d889f
+     - sign-off, both modes, SS/TT/FF; own checks
+     - +48.9
+     - 0
+     - +6.9 (FF, port-launched; +9.5 inside the block)
+     - ECO route of 19 nets
+     - 0 (router and rule check), DRC and LVS passed
+     - 14,930 (base 3)

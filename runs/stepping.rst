@@ -3,10 +3,38 @@ Metal stepping of the compact derivative
 
 rsu_compact_m1 is the first metal stepping of the compact derivative (RSU specification, metal stepping). It
 carries E1's fix, the framing error judged at the column port, and revision 0x02 in the ID register, made by
-rewiring spare cells of the base layers in metal alone. This record covers the ECO in this build, on the base's
-routed database from the flow of commit 3d820b8 (compact derivative run record, release 1.3), with the connection
-script of commit 0b0784e. That script is the second assignment of spares. The first, in the connection script of
-commit 00d5614, took E1's gates from the ingress cluster and failed sign-off on slew (failed runs, below).
+rewiring spare cells of the base layers in metal alone. This record covers the ECO in this build on base 3, the
+base's routed database from the flow of commit 60d889f (compact derivative run record, release 1.3), with the
+connection script of commit 0b0784e. That script is the second assignment of spares. The first, in the
+connection script of commit 00d5614, took E1's gates from the ingress cluster and failed sign-off on slew
+(failed runs, below).
+
+The stepping ran four times, on three layouts of the base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 12 52
+
+   * - Run
+     - Assignment
+     - Base
+     - Result
+   * - 1
+     - first (ingress cluster)
+     - base 1
+     - full sign-off failed electrical, 47 pins over 110 ps at SS; stopped after gatesim
+   * - 2
+     - second (register and sequencer clusters, BUFx2 on the long wire)
+     - base 1
+     - signoff --only slack,electrical passed: setup +48.9 ps, hold +4.4 ps, 13 of 13 electrical items
+   * - 3
+     - second
+     - base 2
+     - full sign-off started, and stopped when base 2's own hold-reserve check read 6.98 ps
+   * - 4
+     - second
+     - base 3
+     - full sign-off SIGNOFF PASS with 30 checks passed, own checks PASS
 
 Spare plan and what the stepping used
 -------------------------------------
@@ -175,20 +203,23 @@ pins (_010853_, _011366_, _015106_, _015115_, _031963_, _032051_, _032424_, _052
 spare_register_low and spare_sequencer_low). _063301_ keeps only its driver, the AO33 _120556_ that formed the
 write-side set, so it has nothing to route. The route session held every other net::
 
-    eco route: 19 nets to route, 96778 nets held with 2014989 shapes
+    eco route: 19 nets to route, 97419 nets held with 2020432 shapes
 
 The router left no violation. The fresh rule check of the spliced DEF and the two held-wire checks, one against
-the connection stage's DEF and one against the base's final DEF::
+the connection stage's DEF and one against base 3's final DEF::
 
     eco check: 0 violations, 0 wiring faults in build/rsu_compact_m1/layout/routed_spliced.def
 
-    wires held: 575760 components in the start, 0 added, 0 removed, 0 resized, 0 moved
-    wires held: 19 nets listed, 18 rerouted, 96780 others compared, 0 of them with other wiring
+    wires held: 574860 components in the start, 0 added, 0 removed, 0 resized, 0 moved
+    wires held: 19 nets listed, 18 rerouted, 97421 others compared, 0 of them with other wiring
     wires held: PASS
 
-    wires held: 575760 components in the start, 0 added, 0 removed, 0 resized, 0 moved
-    wires held: 19 nets listed, 19 rerouted, 96780 others compared, 0 of them with other wiring
+    wires held: 574860 components in the start, 0 added, 0 removed, 0 resized, 0 moved
+    wires held: 19 nets listed, 19 rerouted, 97421 others compared, 0 of them with other wiring
     wires held: PASS
+
+On base 1 the same connections held 96,780 other nets. Base 3 has 641 more hold buffers, and with them as many
+more nets.
 
 Against the connection stage's DEF, 18 nets are rerouted, since _063301_ has no wiring in either DEF. Against
 the base all 19 differ, _063301_ by the wires that it lost.
@@ -196,8 +227,8 @@ the base all 19 differ, _063301_ by the wires that it lost.
 Layers that differ
 ------------------
 
-Against the base, the held-wire check counted the shapes that differ on each layer. The first assignment's
-counts are kept for comparison:
+Against the base, the held-wire check counted the shapes that differ on each layer. The second assignment gave
+the same counts on base 1 and on base 3. The first assignment's counts, on base 1, are kept for comparison:
 
 .. list-table::
    :header-rows: 1
@@ -255,39 +286,40 @@ so where the wire turns south over the column's north-east corner it climbs to M
 sequencer's cluster on M5. The other new nets are 31 um long at most (eco_port_misframed, to framing_error's
 gate), and the router takes M7 for three shapes.
 
-The flow's final report of the stepping gives the base's figures: 91,276 standard cells, 14,883.7 um2, setup
-+31.4 ps at the slow corner and hold +7.2 ps at the fast corner, by the flow's own estimate. The paths that the
+The flow's final report of the stepping gives base 3's figures: 91,917 standard cells, 14,930.4 um2, setup
++31.3 ps at the slow corner and hold +7.2 ps at the fast corner, by the flow's own estimate. The paths that the
 ECO changed are not the worst ones.
 
 Timing before and after
 -----------------------
 
-The base's figures come from its sign-off in this build, and the stepping's from a run of sign-off's slack and
-electrical checks alone on the second assignment (signoff --only slack,electrical). Worst slack in ps:
+Base 3's figures come from its sign-off in this build (build/signoff/rsu_compact/report.json), and the
+stepping's from its full sign-off on base 3 (build/signoff/rsu_compact_m1/report.json, run 4). Worst slack in
+ps:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
    * - Mode and check
-     - Base SS
+     - Base 3 SS
      - Stepping SS
-     - Base TT
+     - Base 3 TT
      - Stepping TT
-     - Base FF
+     - Base 3 FF
      - Stepping FF
    * - func setup
      - +48.9
      - +48.9
-     - +178.8
+     - +178.6
      - +177.0
-     - +232.8
-     - +231.8
+     - +233.5
+     - +233.2
    * - func hold
-     - +27.0
-     - +27.0
-     - +15.8
-     - +15.8
+     - +30.0
+     - +30.0
+     - +18.4
+     - +18.4
      - +6.8
      - +6.9
    * - shift setup
@@ -305,10 +337,38 @@ electrical checks alone on the second assignment (signoff --only slack,electrica
      - +4.4
      - +4.4
 
-Every worst path of the stepping is the base's path (setup at SS from the array's operand register into
-tree_q, hold at FF in shift mode from scan_in[7] to a read-data flop's SI). All 13 electrical items pass, with
-the base's worst pins (_115924_/A at 105 ps of slew at SS, against 110 ps), so no pin of the changed nets is
-slower than those at any corner.
+Every worst path of the stepping is the base's path: setup at SS from the array's operand register into
+tree_q, setup at TT and FF from col_valid into the ingress ready flop, hold at FF in func from reg_write, and
+hold in shift mode from scan_in[7] to a read-data flop's SI. All 13 electrical items pass, with the base's worst
+pin (_115924_/A at 105.0 ps of slew at SS, against 110 ps), so no pin of the changed nets is slower than that at
+any corner. Clock skew is 27.9 ps in both, and port skew 9.5 ps against the base's 9.6 ps.
+
+The own hold-reserve check at FF (make compact-checks and make step-checks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Hold reserve at FF
+     - Bar
+     - Base 3
+     - Stepping
+   * - inside the block, both modes
+     - 7 ps
+     - 9.54 ps
+     - 9.54 ps
+   * - at ports, func (reg_write)
+     - 3 ps
+     - 6.83 ps
+     - 6.86 ps
+   * - at ports, shift (scan_in[7])
+     - 3 ps
+     - 4.41 ps
+     - 4.45 ps
+
+On base 1 the same check read 6.98 ps inside the block, under the bar (compact derivative run record, release
+1.3). Run 2 on base 1 read the same worst setup at SS and hold in shift mode (+48.9 ps and +4.4 ps) in the slack
+check alone.
 
 Failed runs
 -----------
@@ -350,16 +410,15 @@ ingress cluster to framing_error's gate. An x1 driver cannot carry such a length
 stepping can add or size no cell.
 
 Fix. The second assignment takes each gate from the cluster beside its inputs, so that the only long wire is
-the arrived col_last, and puts a spare BUFx2 on it. Its quick run passed slack and electrical with the figures
-above:
+the arrived col_last, and puts a spare BUFx2 on it. Its quick run on base 1 (run 2) passed slack and electrical:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - First assignment
-     - Second assignment
+     - First assignment (run 1)
+     - Second assignment (run 2)
    * - clusters
      - ingress 5, register 1
      - register 3, sequencer 4
@@ -381,6 +440,18 @@ the 256 data pins, while the ingress control registers, which a protocol fix nee
 the strip. A later base should place each port cluster at its port's control registers. The base of release
 1.3 is not changed for it, and the stepping uses the register port's and the sequencer's clusters instead.
 
+Second assignment on base 2: hold reserve of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Base 1's own checks read 6.98 ps of hold at FF at u_data_store.g_bank[1].u_sram.u_macro/wd_in[73], under the
+7 ps reserve, so the base was laid out again with the mend at 12 ps (base 2). The second assignment's full
+sign-off on base 2 (run 3) was started and then stopped when base 2's own hold-reserve check read 6.98 ps at the
+same pin, since a stepping on that base could not pass its own check. No figure of run 3 was kept.
+
+Cause and fix are in the compact derivative run record (release 1.3, hold reserve inside the block). One mend
+cell had not lifted that pin far enough, and base 3 mends in a second round on the first round's routes. Run 4
+on base 3 passed with 9.54 ps inside the block.
+
 Splice faults of the first assignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -400,15 +471,15 @@ Run times
 ---------
 
 On 4 threads. The first assignment's times are from its runs, and the second's from the times of its output
-files:
+files on base 1:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Step
-     - First assignment
-     - Second assignment
+     - First assignment (run 1)
+     - Second assignment (run 2)
    * - connection stage
      - under a minute
      - about 2 s
@@ -426,20 +497,26 @@ What was run and what was not
 -----------------------------
 
 - Run in this build: the patched copies, the stepping's reference synthesis and the proof that its netlist
-  equals the copies (the equivalence checker, exit 0), the second assignment's ECO to its final stage, GDS and
-  views, and sign-off's slack and electrical checks on it. Sign-off's lock, design and bench checks passed on
-  the copies in make step-ci, the bench with the stepping's expectations included.
+  equals the copies (the equivalence checker, exit 0), and the second assignment's ECO on base 3 to its final
+  stage, GDS and views.
+- The stepping's sign-off on base 3 (run 4, signoff/rsu_compact_m1.toml) ended SIGNOFF PASS with 30 checks
+  passed. Its frozen check found no change to the base layers, pins, pin order, outline, clock tree or ports
+  (0 cells added, removed, resized or moved, 19 nets rerouted). equiv proved the final netlist equal to the
+  reference netlist of 72,354 cells, rtl proved it equal to the patched RTL, the bench with the stepping's
+  expectations passed in 11 runs, gatesim passed, and coverage on the patched RTL is 99.5% of lines and 99.1% of
+  branches, with mutants 30 of 30 and control mutants 17 of 20. IR drop (1.42% VDD, 1.18% VSS) and power
+  (130.3 mW) are the base's, and estimates on the typical-only SRAM views.
+- The stepping's own checks (make step-checks) passed: 7 spares in use (at most 7), the hold reserve above,
+  clock slew at every tree pin 78.4, 69.4 and 66.9 ps at SS, TT and FF, every chain shifted, the pins against
+  A0's, and the erratum run at revision 2 on the patched RTL and on the final netlist.
 - The erratum runs passed on A0's RTL (make errata-a0) and on the stepping's copies (make errata-step). The
   stepping's run read ID 0x52530220 and held revision 0x02 to the column stream's 8-cycle statement. Its first
   STATUS read with the error was acknowledged 23.8 ns after the transfer of chunk 1's beat 256, and a clear
-  requested 8 ns after the transfer of chunk 2's beat cleared the error. The copies are the same for both
-  assignments.
-- The first assignment's full sign-off ran up to gatesim and failed on electrical, as above.
-- Not yet finished on the second assignment: the full sign-off (equiv, rtl, bench, gatesim, frozen, drc, lvs, ir
-  and the rest), and the stepping's own checks (spares, hold reserve at FF, the erratum run on the final
-  netlist). The stepping's spare check still allows six spares that carry logic (check-spares with
-  --max-used 6), and the second assignment uses seven, so that check fails until its bound is raised.
-- The base's own checks in this build measured 6.98 ps of hold at FF at the worst end launched inside the
-  block (u_data_store.request_wdata[201] to a data memory's wd_in[73], both modes), under the 7 ps reserve, and
-  failed the hold-reserve check. The stepping's worst hold at FF inside the block is not yet measured by that
-  check.
+  requested 8 ns after the transfer of chunk 2's beat cleared the error. The copies are the same for every run.
+- A clean clone of commit 60d889f laid out the stepping's routed DEF (sha256 4c59e4f6...) and synthesized its
+  reference netlist (b48fa8fc...) equal to the working build's, on a base whose routed DEF (16441e3c...) also
+  equals the working build's. The GDS files differ, because they carry their write time.
+- Run 1's full sign-off ran up to gatesim and failed on electrical, run 2 ran the slack and electrical checks
+  alone, and run 3 was stopped, as above.
+- Not run: the release build (make signoff SIGNOFF_FLAGS=--release from a clean checkout), so the stepping has
+  not yet been signed off with the release bars (RSU design review, M2).
