@@ -152,8 +152,8 @@ Closed:
   must then end with no router violation.
 - CI runs the function checks, synthesis and placement with their proofs, the floorplan checks and the early
   sign-off for A0, the grade and the base layers, and the stepping's patched copies with its bench and the
-  erratum runs (`.ci/run` with an empty HOME passed in 29 minutes on a clean clone of commit 0b0784e; later
-  commits change the base's hold mend, the stepping's spare count in its own check, records and documents).
+  erratum runs (`.ci/run` with an empty HOME passed in 22 minutes on a clean clone of commit 707204d; later
+  commits change only documents, run records and this README).
 
 Open:
 - Mutant 92 (a reset value one cycle early) survives: no port test can see it. Mutants 99 (the CHUNKS filter) and
