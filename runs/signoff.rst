@@ -303,6 +303,16 @@ rebuilt A0's netlist and DEF, B0's DEF and the grade's DEF equal to release 1.2'
 2272a357..., 68d6c0bb...), and the grade again at commit 60d889f after the hold mend's script changed
 (68d6c0bb...). Their erratum runs pass on the RTL and on the rebuilt final netlists at revision 0x01.
 
+Both configurations were then run once more with the release bars in the same working build, against the
+record rows committed from their first runs (commit ad93fe6)::
+
+    rsu_compact_m1  SIGNOFF PASS rsu_compact_m1: 31 passed; not applicable: antenna, levels, faults
+                    (17:41 to 18:34, -j 3; lock, frozen, goals and record passed, record 19 of 19 items)
+    rsu_compact     SIGNOFF PASS rsu_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+                    (18:06 to 18:51, -j 3; lock, goals and record passed)
+
+These are not the release build: they ran in the working build, not from a clean checkout.
+
 The release build, one ``make signoff SIGNOFF_FLAGS=--release`` of all five configurations from a clean
 checkout with build/ empty, was not run in this release, so its run time and peak memory are not measured.
 With today's figures we expect about two and a half to three hours: the layouts take minutes (A0 to GDS in

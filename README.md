@@ -45,6 +45,8 @@ Verdicts of this release's runs (working build at commit 60d889f's flow; runs/si
 
 - Compact base layers, signoff/rsu_compact.toml: SIGNOFF PASS (29 passed), own checks PASS (hold reserve +9.5 ps inside the block and +4.4 ps at ports at FF).
 - Metal stepping, signoff/rsu_compact_m1.toml: SIGNOFF PASS (30 passed, with the base-layers freeze: 0 cells added, removed, resized or moved, 19 nets rerouted), own checks PASS (7 spares in use, hold reserve +9.5 ps and +4.4 ps, the erratum run at revision 0x02).
+- With the release bars, in the same working build against the committed record rows: the base SIGNOFF PASS
+  (30 passed) and the stepping SIGNOFF PASS (31 passed; lock, frozen, goals and record judged).
 - A0, B0 and the 1.2 GHz grade: rebuilt from a clean clone with build/ empty (commit 00d5614, and the grade
   again at 60d889f after the hold mend's change), their synthesized netlist and routed DEFs equal release 1.2's
   byte for byte (A0's netlist 1a6c4c1a..., A0's DEF
