@@ -121,7 +121,6 @@ module rsu (
 
   // SEQUENCER
   logic col_chunk_started;
-  logic col_chunk_received;
   logic col_first_allowed;
   logic pack_start;
   logic pack_done;
@@ -147,7 +146,6 @@ module rsu (
     .rst(core_rst),
     .enable(core_enable),
     .col_chunk_started(col_chunk_started),
-    .col_chunk_received(col_chunk_received),
     .col_first_allowed(col_first_allowed),
     .pack_start(pack_start),
     .pack_done(pack_done),
@@ -187,7 +185,6 @@ module rsu (
     .pack_start(pack_start),
     .pack_done(pack_done),
     .chunk_started(col_chunk_started),
-    .chunk_received(col_chunk_received),
     .clear_error(core_clear_error),
     .framing_error(core_error),
     .store_ce(pack_ce),

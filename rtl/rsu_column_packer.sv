@@ -18,7 +18,6 @@ module rsu_column_packer
   input  logic              pack_start,          // data store granted for the next chunk
   output logic              pack_done,           // last row pair of the chunk issued to the store
   output logic              chunk_started,       // first beat of a chunk accepted, one cycle late
-  output logic              chunk_received,      // last beat of a chunk accepted, one cycle late
 
   // STATUS
   input  logic              clear_error,
@@ -76,10 +75,8 @@ module rsu_column_packer
   always_ff @(posedge clk) begin
     if (rst) begin
       chunk_started <= 1'b0;
-      chunk_received <= 1'b0;
     end else begin
       chunk_started <= port_accept & port_at_zero;
-      chunk_received <= port_accept & port_at_last;
     end
   end
 

@@ -6,7 +6,6 @@ module rsu_sequencer (
 
   // COLUMN PACKER
   input  logic        col_chunk_started,
-  input  logic        col_chunk_received,
   output logic        col_first_allowed,
   output logic        pack_start,
   input  logic        pack_done,
@@ -65,6 +64,7 @@ module rsu_sequencer (
   step_t step;
   logic  weights_built;
   logic  rows_packed;
+  logic  store_released;   // data store already given to the packer at the last sumcheck_done
   logic  retire;
 
   assign retire = (step == STEP_RETIRE) & final_accepted;
@@ -75,6 +75,7 @@ module rsu_sequencer (
       step <= STEP_START;
       weights_built <= 1'b0;
       rows_packed <= 1'b0;
+      store_released <= 1'b0;
       start_w <= 1'b0;
       pack_start <= 1'b0;
       start_tensor <= 1'b0;
@@ -94,25 +95,30 @@ module rsu_sequencer (
       start_e <= 1'b0;
       start_batch <= 1'b0;
       sumcheck_start <= 1'b0;
+
+      // The next chunk's rows can be packed as soon as the final fold has left the store, so
+      // pack_done may come in any step up to this chunk's build.
+      if (pack_done) begin
+        rows_packed <= 1'b1;
+      end
+
       case (step)
         STEP_START: begin
           start_w <= 1'b1;
-          pack_start <= 1'b1;
+          pack_start <= ~store_released;
+          store_released <= 1'b0;
           data_owner <= DATA_PACKER;
           weight_owner <= WEIGHT_EXPANDER;
           weights_built <= 1'b0;
-          rows_packed <= 1'b0;
           step <= STEP_BUILD;
         end
         STEP_BUILD: begin
           if (done_w) begin
             weights_built <= 1'b1;
           end
-          if (pack_done) begin
-            rows_packed <= 1'b1;
-          end
           if (weights_built & rows_packed) begin
             start_tensor <= 1'b1;
+            rows_packed <= 1'b0;
             data_owner <= STORE_ARRAY;
             weight_owner <= STORE_ARRAY;
             step <= STEP_TENSOR;
@@ -149,7 +155,12 @@ module rsu_sequencer (
           end
         end
         STEP_ROUNDS: begin
+          // The final beat's T[0] and A[0] are held in the sumcheck engine, so the data store is
+          // free here and the packer need not wait for the result port to take that beat.
           if (sumcheck_done) begin
+            pack_start <= 1'b1;
+            store_released <= 1'b1;
+            data_owner <= DATA_PACKER;
             step <= STEP_RETIRE;
           end
         end
@@ -164,45 +175,39 @@ module rsu_sequencer (
   end
 
   // CHUNK TRACKING
-  // The column port may run one chunk ahead of the core while the current chunk is in its sumcheck.
-  // Port events arrive one cycle late, and a column start seen at retire belongs to the next chunk.
-  logic col_ahead;              // all columns of the current chunk accepted
-  logic col_started_current;
-  logic col_started_next;
-  logic chal_started_current;
+  // With the store released at sumcheck_done, the column port can be up to two chunks ahead of the
+  // core: the current chunk waiting to retire, the next one packed and a third partly absorbed.
+  // Port events arrive one cycle late and may meet a retire in the same cycle.
+  logic [1:0] col_started;      // chunks started at the column port and not yet retired
+  logic       chal_started_current;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      col_ahead <= 1'b0;
-      col_started_current <= 1'b0;
-      col_started_next <= 1'b0;
+      col_started <= '0;
+    end else if (col_chunk_started & ~retire) begin
+      col_started <= col_started + 2'd1;
+    end else if (~col_chunk_started & retire) begin
+      col_started <= col_started - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       chal_started_current <= 1'b0;
     end else if (retire) begin
-      col_ahead <= 1'b0;
-      col_started_current <= col_started_next | col_chunk_started;
-      col_started_next <= 1'b0;
       chal_started_current <= 1'b0;
-    end else begin
-      if (col_chunk_received) begin
-        col_ahead <= 1'b1;
-      end
-      if (col_chunk_started & col_ahead) begin
-        col_started_next <= 1'b1;
-      end
-      if (col_chunk_started & ~col_ahead) begin
-        col_started_current <= 1'b1;
-      end
-      if (chal_chunk_started) begin
-        chal_started_current <= 1'b1;
-      end
+    end else if (chal_chunk_started) begin
+      chal_started_current <= 1'b1;
     end
   end
 
   // FIRST BEATS
   // While enable is 0 a port takes the first beat of a chunk only if the other port has started it.
-  assign col_first_allowed = enable | (chal_started_current & ~col_started_current);
-  assign chal_first_allowed = enable | col_started_current;
+  // The challenge port never runs ahead of the core, so the column port's next chunk is the one that
+  // the challenge port has started only when the column port has started none.
+  assign col_first_allowed = enable | (chal_started_current & (col_started == 2'd0));
+  assign chal_first_allowed = enable | (col_started != 2'd0);
 
-  assign busy = col_started_current | chal_started_current;
+  assign busy = (col_started != 2'd0) | chal_started_current;
 
 endmodule
