@@ -34,6 +34,20 @@ proc net_on {name pin} {
   return $net
 }
 
+# The gates that the ECO rewires carry synthesis names, so each is found from the flop that it feeds.
+proc driver_of {net expected} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match ${expected}_* [[$inst getMaster] getName]]} {
+        error "ECO: [$net getName] is driven by [$inst getName] ([[$inst getMaster] getName]), not $expected"
+      }
+      return [$inst getName]
+    }
+  }
+  error "ECO: [$net getName] has no driver"
+}
+
 proc mark {net} {
   dict set ::changed [$net getName] 1
 }
@@ -100,10 +114,14 @@ set skid_valid {u_packer.u_ingress.skid_valid$_DFF_P_}
 set skid_last {u_packer.u_ingress.skid_data\[256\]$_DFFE_PP_}
 set out_last {u_packer.u_ingress.out_data\[256\]$_DFFE_PP_}
 set accept_seen {u_packer.port_accept_seen$_SDFF_PP0_}
-# Port tag update, AO21: A1 is port_count[8], A2 is port_accept_seen & port_count[7:0] == 255.
-set tag_gate _111260_
+set port_tag {u_packer.port_tag$_DFFE_PP_}
+set error_flop {u_packer.framing_error$_DFFE_PP_}
+# Port tag update, AO21 into A1 of the tag's AO32: A1 is port_count[8], A2 is port_accept_seen &
+# port_count[7:0] == 255.
+set tag_gate [driver_of [net_on [driver_of [net_on $port_tag D] AO32x] A1] AO21x]
 # framing_error's next state, AO32: A1 A2 A3 hold the error, B1 B2 set it (B2, the write-side check).
-set error_gate _120557_
+set error_gate [driver_of [net_on $error_flop D] AO32x]
+puts "ECO: port tag gate $tag_gate, framing_error gate $error_gate"
 
 # The skid's registers stand at the north end of the ingress strip, beside the register port's
 # spares, and the port count beside the sequencer's, so each gate is taken where its inputs are
@@ -146,8 +164,10 @@ attach [pin_of $error_gate B2] $net_misframed
 # the ID term of its AO332 (A1 respond, A2 and A3 address == ID), whose A2 goes to a tie low.
 # Bit 9 gains respond & (address == ID) through a spare AO21 ahead of its flop. Both gates stand
 # beside the sequencer's spares.
-set bit8_gate _110020_
+set bit8_flop {u_reg_port.reg_rdata\[8\]$_DFFE_PP_}
 set bit9_flop {u_reg_port.reg_rdata\[9\]$_DFFE_PP_}
+set bit8_gate [driver_of [net_on $bit8_flop D] AO332x]
+puts "ECO: read-data bit 8 gate $bit8_gate"
 
 set net_respond [net_on $bit8_gate A1]
 set net_id_selected [net_on $bit8_gate A3]
