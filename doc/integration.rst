@@ -25,7 +25,8 @@ Resets
 - rst_core_n and rst_reg_n are active low and asynchronous, and each is synchronized inside the block in its
   own clock.
 - Each must be held low for at least 32 ns with both clocks running. At power-up both are held low together for
-  at least 32 ns, with both clocks already running. Shorter pulses are not supported, because a short joint
+  at least 32 ns, with both clocks already running, and rst_reg_n falls no later than 8 ns after rst_core_n (the
+  interface specification, both resets). Shorter pulses are not supported, because a short joint
   reset can leave a stale register request that disables the core.
 - The block leaves a core reset 2 to 5 ns after rst_core_n rises, and a register reset 8 to 20 ns after
   rst_reg_n rises.

@@ -309,7 +309,9 @@ Each challenge depends on the previous round polynomial, which puts the round la
 path. For a challenge rho_k that folds P pairs (P = 512 for rho_1 down to 1 for rho_10), latency counts from the
 cycle in which the challenge is accepted to the cycle in which the beat that it produces is accepted with
 res_ready high. It must be at most 4P + 14 cycles, and ``round_overhead_cycles`` is the largest (latency - 4P)
-over rho_1..rho_10 of every chunk in the run. Round 1's beat follows the batching pass and is not a folding round, so
+over rho_1..rho_10 of every chunk in the run. The bound holds for a challenge accepted after the beat that it
+depends on has been accepted. Its beat is first offered within 4P + 14 cycles whatever res_ready has done, and
+is accepted in that cycle if res_ready is 1. Round 1's beat follows the batching pass and is not a folding round, so
 it is not counted.
 
 The 14 cycles split into the challenge input register (1), the sumcheck engine (12, from its ch_valid and
@@ -439,7 +441,8 @@ T_clk = 1 ns.
 - One cycle of stage 3 clears the pipelines, because each pipeline's valid flags are control flops. The
   pipelines therefore add nothing to the length.
 - The 32 ns figure is a whole number of periods of both clocks and leaves 10 ns of margin on the joint case.
-  Shorter pulses are not supported.
+  The interface therefore counts the two resets as together when rst_reg_n falls no later than 8 ns after
+  rst_core_n, which uses 8 ns of that margin. Shorter pulses are not supported.
 
 Floorplan
 ---------
