@@ -2,9 +2,11 @@
 # Capacity is cut most on the crowded lower layers, which speeds detailed routing.
 # M6 keeps nearly all of its tracks, because it is the only horizontal layer over the
 # SRAM columns, whose dense grid straps already take a quarter of it, and it needs
-# no room for pin access there.
+# no room for pin access there. M3 keeps one track in twenty more than before, since the
+# vertical wires at the inner weight column's pin edge run on it, and one edge there was a
+# track over at a cut of 0.35.
 set clock_routing_layers M4-M7
-set layer_adjustments {M2 0.45 M3 0.35 M4 0.1 M5 0.1 M6 0.05 M7 0.1}
+set layer_adjustments {M2 0.45 M3 0.30 M4 0.1 M5 0.1 M6 0.05 M7 0.1}
 set congestion_iterations 100
 set keep_port_buffers 0
 
