@@ -34,10 +34,13 @@ CHECK_SIMULATE := poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-t
 .PHONY: checks check-clock-slew check-vt check-utilization check-scan check-xprop check-xprop-rtl check-cells-moved check-probes
 .PHONY: check-spares check-hold-reserve
 
-CHECK_TARGETS ?= check-utilization check-vt check-clock-slew check-scan check-xprop check-xprop-rtl check-probes errata errata-gate
+CHECK_TARGETS ?= check-utilization check-vt check-clock-slew check-scan check-xprop check-xprop-rtl check-probes errata errata-gate ingress ingress-gate
 
 # ERRATUM RUN
 include tools/errata.mk
+
+# INGRESS RUN
+include tools/ingress.mk
 
 # Every check runs, so that each prints its figures, and the target fails if one failed.
 checks:

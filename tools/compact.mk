@@ -82,7 +82,7 @@ compact-checks:
 	$(MAKE) --no-print-directory -f tools/checks.mk checks LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) \
 	  CHECKS_DIR=$(COMPACT_CHECKS_DIR) CHECK_SDC_DIR=constraints/$(COMPACT) UTILIZATION_PCT=62.4 \
 	  PINS_REFERENCE_LEF=$(VIEWS_DIR)/rsu.lef PINS_LEF=$(COMPACT_VIEWS_DIR)/rsu.lef PINS_OPTIONS=--order \
-	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins check-spares check-hold-reserve errata errata-gate"
+	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins check-spares check-hold-reserve errata errata-gate ingress ingress-gate"
 
 # CI: the derivative's function checks, placement with its stops and the proof of the placed
 # netlist, the floorplan check and the early sign-off on the placed DEF.

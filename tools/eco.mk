@@ -93,4 +93,4 @@ views-b0: $(call view_files,$(ECO_DIR),$(B0_VIEWS_DIR),constraints/b0/func.sdc,$
 checks-b0:
 	$(MAKE) --no-print-directory -f tools/checks.mk checks LAYOUT_DIR=$(ECO_DIR) SIGNOFF_OUT=$(B0_SIGNOFF_OUT) \
 	  CHECKS_DIR=$(B0_CHECKS_DIR) CHECK_SDC_DIR=constraints/b0 CELLS_MOVED_START=$(ECO_A0_DEF) \
-	  CHECK_TARGETS="check-vt check-clock-slew check-scan check-xprop check-cells-moved errata errata-gate"
+	  CHECK_TARGETS="check-vt check-clock-slew check-scan check-xprop check-cells-moved errata errata-gate ingress ingress-gate"

@@ -74,7 +74,7 @@ grade-checks:
 	$(MAKE) --no-print-directory -f tools/checks.mk checks LAYOUT_DIR=$(GRADE_LAYOUT_DIR) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
 	  CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_SDC_DIR=constraints/$(GRADE) PINS_REFERENCE_LEF=$(VIEWS_DIR)/rsu.lef \
 	  PINS_LEF=$(GRADE_VIEWS_DIR)/rsu.lef \
-	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins errata errata-gate"
+	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins errata errata-gate ingress ingress-gate"
 
 # CI: the grade's function checks, synthesis and its proof, placement with its stops and proof,
 # the floorplan check and the early sign-off on the placed DEF.

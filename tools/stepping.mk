@@ -43,11 +43,12 @@ step-synth: $(STEP_SYNTH_DIR)/rsu.v $(STEP_SYNTH_DIR)/rsu.ref.v
 step-check: step-sources
 	signoff run $(STEP_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/step_check
 
-# CI: the patched copies build, the bench with the stepping's expectations passes on them, and the
-# erratum run holds A0's RTL to its erratum and the copies to the 8-cycle statement.
+# CI: the patched copies build, the bench with the stepping's expectations passes on them, the
+# erratum run holds A0's RTL to its erratum and the copies to the 8-cycle statement, and the ingress
+# run holds both to the column stream with the final beat held.
 step-ci: step-sources
 	signoff run $(STEP_CONFIG) --only lock,design,bench -j 4 --out build/signoff/step_ci
-	$(MAKE) --no-print-directory errata-a0 errata-step
+	$(MAKE) --no-print-directory errata-a0 errata-step ingress-a0 ingress-step
 
 # METAL ECO
 # The connection stage rewires spare cells on the base's routed database and strips the changed
@@ -109,15 +110,16 @@ step-signoff: step-build
 	$(STEP_SIGNOFF_STEP); exit $$status
 
 # The base's own checks on the stepping, the spares that its connections used, the erratum run on
-# its RTL and netlist against the 8-cycle statement, and the hold left at the fast corner.
+# its RTL and netlist against the 8-cycle statement, the ingress run on both, and the hold left at the
+# fast corner.
 STEP_SPARES_USED := 7
 step-checks:
 	$(MAKE) --no-print-directory -f tools/checks.mk checks LAYOUT_DIR=$(STEP_LAYOUT_DIR) SIGNOFF_OUT=$(STEP_SIGNOFF_OUT) \
 	  CHECKS_DIR=$(STEP_CHECKS_DIR) CHECK_SDC_DIR=constraints/$(COMPACT) UTILIZATION_PCT=62.4 \
 	  UTILIZATION_LAYOUT_DIR=$(STEP_BASE_DIR) SPARES_PLAN=$(STEP_BASE_DIR)/spares.txt SPARES_USED=$(STEP_SPARES_USED) \
 	  PINS_REFERENCE_LEF=$(VIEWS_DIR)/rsu.lef PINS_LEF=$(STEP_VIEWS_DIR)/rsu.lef PINS_OPTIONS=--order \
-	  ERRATA_FILES="$(STEP_RTL_FILES)" ERRATA_REVISION=2 \
-	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins check-spares check-hold-reserve errata errata-gate"
+	  ERRATA_FILES="$(STEP_RTL_FILES)" ERRATA_REVISION=2 INGRESS_FILES="$(STEP_RTL_FILES)" INGRESS_REVISION=2 \
+	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins check-spares check-hold-reserve errata errata-gate ingress ingress-gate"
 
 # PICTURE
 # The base's unit picture with the nets that the ECO changed drawn over it.
