@@ -127,7 +127,8 @@ signoff-b0: eco views-b0
 
 # CI: the function checks, synthesis and its proof, placement with its stops, the proof of the placed
 # netlist, the floorplan check and the early sign-off on the placed DEF, for A0, the grade and the
-# compact derivative's base layers, and the stepping's patched copies with their bench and erratum runs.
+# compact derivative's base layers, and the stepping's patched copies with their bench run, with the
+# erratum and ingress runs on A0's RTL and on the copies.
 ci: check synth equivalence place equivalence-placed layout-check early grade-ci compact-ci step-ci
 
 # BOUNDARY ARCS
