@@ -39,7 +39,7 @@ proc driver_of {net expected} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {![string match ${expected}_* [[$inst getMaster] getName]]} {
+      if {![string match ${expected}* [[$inst getMaster] getName]]} {
         error "ECO: [$net getName] is driven by [$inst getName] ([[$inst getMaster] getName]), not $expected"
       }
       return [$inst getName]
