@@ -155,8 +155,8 @@ module rsu_sequencer (
           end
         end
         STEP_ROUNDS: begin
-          // The final beat's T[0] and A[0] are held in the sumcheck engine, so the data store is
-          // free here and the packer need not wait for the result port to take that beat.
+          // sumcheck_done comes when the final fold has landed, with T[0] and A[0] held in the
+          // engine, so the packer need not wait for the result port to take the final beat.
           if (sumcheck_done) begin
             pack_start <= 1'b1;
             store_released <= 1'b1;

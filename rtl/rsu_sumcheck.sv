@@ -13,7 +13,7 @@ module rsu_sumcheck
   output logic [255:0]       beat_data,
   output logic               beat_last,
   input  logic               beat_ready,
-  output logic               done,
+  output logic               done,         // final fold landed, the stores are no longer read or written
   output logic [3:0]         data_ce,
   output logic [3:0]         data_we,
   output logic [3:0][7:0]    data_addr,
@@ -143,14 +143,16 @@ module rsu_sumcheck
           if (slot[3]) begin
             window <= next_window;
           end
+          // The final fold's last write lands here, and its beat comes from the held registers, so the
+          // data store is free even while the result port cannot yet take that beat.
           if (land_last) begin
             state <= BEAT;
+            done <= final_fold;
           end
         end
         BEAT: begin
           if (beat_taken) begin
             state <= final_fold ? IDLE : WAIT;
-            done <= final_fold;
           end
         end
         default: begin
