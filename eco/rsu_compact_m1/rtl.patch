@@ -14,7 +14,7 @@ diff -ru a/rtl/rsu_challenge_port.sv b/rtl/rsu_challenge_port.sv
 diff -ru a/rtl/rsu_column_packer.sv b/rtl/rsu_column_packer.sv
 --- a/rtl/rsu_column_packer.sv
 +++ b/rtl/rsu_column_packer.sv
-@@ -97,6 +97,7 @@
+@@ -94,6 +94,7 @@
    logic         beat_valid;
    logic         beat_ready;
    logic [256:0] beat;
@@ -22,7 +22,7 @@ diff -ru a/rtl/rsu_column_packer.sv b/rtl/rsu_column_packer.sv
  
    rsu_skid #(
      .WIDTH(257)
-@@ -110,7 +111,8 @@
+@@ -107,7 +108,8 @@
      .in_ready(col_ready),
      .out_valid(beat_valid),
      .out_data(beat),
@@ -32,7 +32,7 @@ diff -ru a/rtl/rsu_column_packer.sv b/rtl/rsu_column_packer.sv
    );
  
    // WRITE SIDE
-@@ -122,12 +124,10 @@
+@@ -119,12 +121,10 @@
    logic [1:0] write_block;
    logic       write;
    logic       write_half_end;
@@ -45,7 +45,7 @@ diff -ru a/rtl/rsu_column_packer.sv b/rtl/rsu_column_packer.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -152,10 +152,16 @@
+@@ -149,10 +149,16 @@
    end
  
    // FRAMING ERROR
