@@ -14,6 +14,11 @@ module rsu_ingress_tb;
   localparam int HOLD_CYCLES = 1000;       // final beat held in cases 1 and 2
   localparam int LATE_OFFER = 5;           // case 2: chunk 1 first offered this long after the final beat
   localparam int IN_FLIGHT_WAIT = 3000;    // case 4: longest wait for three chunks in flight
+  localparam int BEAT_16_HOLD = 3000;      // case 5: result beat 16 of chunk 0 held
+  localparam int FOLD_OFFER = 200;         // case 5: chunk 1 first offered this long after chunk 0's rho_10
+  // At rho_10's acceptance the two-entry challenge buffer can still hold rho_9 while rho_8's round runs, so the
+  // final fold is taken as done 30 + 22 + 18 cycles after it, the round latency bounds of P = 4, 2 and 1.
+  localparam int FOLD_WAIT = 70;
   localparam int TRANSFER_EDGES = 4;       // last clk edge after a core reset's fall that can transfer
   localparam int HANDSHAKE_LIMIT = 100;    // reg_clk cycles for one handshake phase
   localparam int CHUNK_BUDGET = 40000;     // watchdog cycles per chunk, holds come on top
@@ -156,10 +161,13 @@ module rsu_ingress_tb;
   // TRAFFIC SETTINGS
   // The receiver holds res_ready at 0 from the acceptance of the beat before until hold_len cycles after a
   // beat's first offer. A chunk's first column beat waits late_offer cycles after the previous chunk's final
-  // beat is first offered, where late_offer is not -1.
+  // beat is first offered, where late_offer is not -1, or fold_offer cycles after the previous chunk's rho_10
+  // is accepted, where fold_offer is not -1. With early_chal every challenge is offered at once.
   bit traffic_on = 0;
+  bit early_chal = 0;
   int hold_len [MAX_CHUNKS][RESULT_BEATS];
   int late_offer [MAX_CHUNKS];
+  int fold_offer [MAX_CHUNKS];
   longint deadline = 0;
 
   // PROGRESS
@@ -171,7 +179,7 @@ module rsu_ingress_tb;
   int restart_chunk = 0;                   // oldest chunk after the last reset
   int restarts = 0;
   bit started [MAX_CHUNKS];
-  bit from_empty [MAX_CHUNKS];             // first beat taken after every earlier chunk offered its final beat
+  bit from_empty [MAX_CHUNKS];             // first beat taken after every earlier chunk's final offer or fold
   int early_beats [MAX_CHUNKS];            // taken before rho_10 of the previous chunk
   longint t_col_offer [MAX_CHUNKS];        // beat 0 first offered
   longint t_col [MAX_CHUNKS][COLUMN_BEATS];
@@ -331,6 +339,11 @@ module rsu_ingress_tb;
     end
   endfunction
 
+  // final fold of chunk c done at the ports' measure
+  function automatic bit folded(input int c);
+    return chal_next >= (c + 1) * CHALLENGES && cycle >= t_chal[c][CHALLENGES - 1] + FOLD_WAIT;
+  endfunction
+
   function automatic void take_col();
     int c;
     int b;
@@ -341,7 +354,7 @@ module rsu_ingress_tb;
       fail("column beat taken with no chunk to send");
       return;
     end
-    if (b == 0) from_empty[c] = (c == restart_chunk) || (t_offer[c - 1][RESULT_BEATS - 1] != 0);
+    if (b == 0) from_empty[c] = (c == restart_chunk) || (t_offer[c - 1][RESULT_BEATS - 1] != 0) || folded(c - 1);
     t_col[c][b] = cycle;
     if (c > 0 && chal_next <= (c - 1) * CHALLENGES + CHALLENGES - 1) begin
       early_beats[c]++;
@@ -369,6 +382,7 @@ module rsu_ingress_tb;
     c = g / CHALLENGES;
     i = g % CHALLENGES;
     if (c >= chunk_count) return 0;
+    if (early_chal) return 1;
     // the transcript has b_0 after the tensor beats and rho_k after the round k polynomial
     if (i >= 10 && i <= 13) return res_next >= c * RESULT_BEATS + 8;
     if (i >= 14) return res_next >= c * RESULT_BEATS + 8 + (i - 13);
@@ -379,7 +393,9 @@ module rsu_ingress_tb;
     int c;
     c = g / COLUMN_BEATS;
     if (c >= chunk_count) return 0;
-    if (g % COLUMN_BEATS != 0 || c == 0 || late_offer[c] < 0) return 1;
+    if (g % COLUMN_BEATS != 0 || c == 0) return 1;
+    if (fold_offer[c] >= 0) return chal_next >= c * CHALLENGES && cycle + 1 >= t_chal[c - 1][CHALLENGES - 1] + fold_offer[c];
+    if (late_offer[c] < 0) return 1;
     return t_offer[c - 1][RESULT_BEATS - 1] != 0 && cycle + 1 >= t_offer[c - 1][RESULT_BEATS - 1] + late_offer[c];
   endfunction
 
@@ -591,7 +607,11 @@ module rsu_ingress_tb;
     three_cycles = 0;
     three_beats = 0;
     clear_chunks(0);
-    for (int c = 0; c < MAX_CHUNKS; c++) late_offer[c] = -1;
+    early_chal = 0;
+    for (int c = 0; c < MAX_CHUNKS; c++) begin
+      late_offer[c] = -1;
+      fold_offer[c] = -1;
+    end
     make_chunks(count);
     joint_reset();
     deadline = cycle + CHUNK_BUDGET * count + hold_budget;
@@ -668,14 +688,14 @@ module rsu_ingress_tb;
 
   // ROUND LATENCY
   // For a challenge accepted after the beat that it depends on, its beat is first offered within 4P + 14
-  // cycles whatever res_ready has done, and is accepted then if res_ready is 1.
+  // cycles whatever res_ready has done, and is accepted then if res_ready is 1. Early challenges have no bound.
   function automatic void check_latency(input int c);
     longint latency;
     int pairs;
     for (int k = 1; k <= ROUNDS; k++) begin
       pairs = 512 >> (k - 1);
       if (t_chal[c][13 + k] <= t_res[c][7 + k]) begin
-        fail($sformatf("chunk %0d rho_%0d accepted before the beat it depends on", c, k));
+        if (!early_chal) fail($sformatf("chunk %0d rho_%0d accepted before the beat it depends on", c, k));
         continue;
       end
       latency = t_offer[c][8 + k] - t_chal[c][13 + k];
@@ -798,6 +818,37 @@ module rsu_ingress_tb;
     note($sformatf("case 4: after the restart chunk 0's final beat taken at edge %0d, %0d chunks ended since the reset", t_res[0][RESULT_BEATS - 1], chunks_count));
   endtask
 
+  // CASE 5
+  // Every challenge is offered at once, and the receiver holds chunk 0's result beat 16 for BEAT_16_HOLD, so
+  // that beats 16 and 17 fill the result port and the final beat cannot enter it. Chunk 1 is first offered
+  // FOLD_OFFER cycles after chunk 0's rho_10 is accepted, after the final fold, and must go in back to back.
+  task automatic run_case_5();
+    longint rho;
+    int early;
+    begin_scenario("case 5", 2, BEAT_16_HOLD);
+    early_chal = 1;
+    hold_len[0][16] = BEAT_16_HOLD;
+    fold_offer[1] = FOLD_OFFER;
+    traffic_on = 1;
+    poll_on = 1;
+    wait_result(2 * RESULT_BEATS);
+    end_scenario();
+    check_chunks();
+    early = 0;
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 1; k <= ROUNDS; k++) begin
+        if (t_chal[c][13 + k] <= t_res[c][7 + k]) early++;
+      end
+    end
+    rho = t_chal[0][CHALLENGES - 1];
+    note($sformatf("case 5: rho_10 of chunk 0 accepted at edge R = %0d; beat 16 first offered at edge %0d and taken at %0d; chunk 1 beat 0 offered at R + %0d and accepted at R + %0d, beat 256 at R + %0d, beat 511 at R + %0d; final beat of chunk 0 first offered at R + %0d; %0d of %0d folding challenges taken before their beat",
+                   rho, t_offer[0][16], t_res[0][16], t_col_offer[1] - rho, t_col[1][0] - rho, t_col[1][ABSORBED] - rho,
+                   t_col[1][COLUMN_BEATS - 1] - rho, t_offer[0][RESULT_BEATS - 1] - rho, early, 2 * ROUNDS));
+    if (rho >= t_res[0][17]) fail("rho_10 of chunk 0 was accepted after beat 17, not the case");
+    if (!from_empty[1]) fail("chunk 1's first beat was taken before chunk 0's final fold, not the case");
+    if (t_offer[0][RESULT_BEATS - 1] <= t_col_offer[1]) fail("chunk 0's final beat was offered before chunk 1's first beat, not the case");
+  endtask
+
   // RUN
   function automatic bit selected(input int cases, input int n);
     for (int v = cases; v > 0; v = v / 10) begin
@@ -810,7 +861,7 @@ module rsu_ingress_tb;
     logic [31:0] id;
     real ack_rise;
     int cases;
-    if (!$value$plusargs("cases=%d", cases)) cases = 1234;
+    if (!$value$plusargs("cases=%d", cases)) cases = 12345;
     if (!$value$plusargs("expect_revision=%d", expected_revision)) expected_revision = 0;
     for (int f = 0; f < FIELDS; f++) hist_n[f] = 0;
     push(F_BUSY, 0);
@@ -837,11 +888,14 @@ module rsu_ingress_tb;
     if (expected_revision > 0 && revision != expected_revision) fail($sformatf("revision 0x%02h read, 0x%02h expected", revision, expected_revision));
     if (expected_revision == 0 && revision != 1 && revision != 2) fail($sformatf("revision 0x%02h is no released part's", revision));
 
-    if (!selected(cases, 1) && !selected(cases, 2) && !selected(cases, 3) && !selected(cases, 4)) fail($sformatf("+cases=%0d names no case from 1 to 4", cases));
+    if (!selected(cases, 1) && !selected(cases, 2) && !selected(cases, 3) && !selected(cases, 4) && !selected(cases, 5)) begin
+      fail($sformatf("+cases=%0d names no case from 1 to 5", cases));
+    end
     if (selected(cases, 1)) run_case_1();
     if (selected(cases, 2)) run_case_2();
     if (selected(cases, 3)) run_case_3();
     if (selected(cases, 4)) run_case_4();
+    if (selected(cases, 5)) run_case_5();
 
     note($sformatf("ingress: cases %0d, round latency checked on %0d challenges (%0d of their beats held by the receiver), worst overhead %0d cycles; %0d STATUS reads (%0d with busy, %0d in reset), %0d CHUNKS reads; %0d cycles, %0d errors",
                    cases, latency_checked, latency_held, worst_overhead, status_reads, busy_reads, reset_reads, chunks_reads, cycle, errors));
