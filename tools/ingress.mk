@@ -1,7 +1,8 @@
 # INGRESS RUN
 # tb/rsu_ingress_tb.sv on one configuration's RTL or final netlist: the column stream while the receiver
 # holds the final beat (cases 1 and 2), long random result holds with STATUS and CHUNKS read throughout
-# (case 3), and a core reset with three chunks in flight (case 4), every result against the reference model.
+# (case 3), a core reset with three chunks in flight (case 4), and early challenges with result beat 16 held
+# while the next chunk goes in after the final fold (case 5), every result against the reference model.
 # INGRESS_REVISION, when set, is the revision that the ID register must read; the bench takes 0x01 or 0x02
 # otherwise. A run passes only when its log ends in BENCH PASS.
 
