@@ -408,3 +408,47 @@ change, and A0's coverage and mutants.
      - The base layers of release 1.3 replace release 1.2's derivative layout, which is taken as not taped out.
        Their views, latencies, chains, arcs and record row are published again.
      - the base's views (make compact-views) and the integration notes, compact derivative
+
+Review of the store release
+---------------------------
+
+For release 1.4 the sequencer gives the data store back to the column packer when the chunk's final fold has
+landed, not when its final beat is accepted, and counts up to three chunks in flight (RSU specification, chunk
+sequence). The change was read against the interface specification and the RTL, and worked through with a copy
+of the ingress run that adds store-ownership probes, random enable changes and resets, a column start in the
+retire cycle, and early challenges.
+
+The review found these parts sound: no unit reads or writes the data store without owning it (the sumcheck
+engine's last write is issued before the final fold lands); the packer's chunk tags cannot alias with three
+chunks in flight, and no fourth chunk can start, because beat 256 of a chunk waits for the grant after the one
+ahead has been read out; the chunk count neither overflows nor underflows, a column start in the retire cycle
+included, and a core reset clears it; enable written to 0 with three chunks in flight lets the started chunks end
+and starts no other; busy and CHUNKS read correctly throughout; chunk_cycles (22,741), the round overhead (9) and
+the column stream's 160- and 140-cycle bounds are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The store went back at sumcheck_done, which the engine gave only when its final beat entered the result
+       port. With rho_9 and rho_10 offered early and beat 16 held by the receiver, beats 16 and 17 fill the
+       result port's buffer, the final fold is done but its beat waits in the engine, and chunk 1, first
+       offered 100 cycles after rho_10, stopped for 2,672 cycles after 256 beats. The column stream promises
+       512 beats back to back once every started chunk has had its final fold.
+     - minor
+     - The engine's done pulse comes with the final fold's last landing. Its beat is read from the held
+       registers, so the store is free from then on.
+     - case 5 of the ingress run, which offers every challenge early and holds beat 16
+   * - S2
+     - The erratum E1 figures measured on the RTL (the last STATUS read without the error 135.8 ns and the first
+       with it 151.8 ns after the transfer) moved with the earlier grant, which shifts the clk phase against
+       reg_clk. The stated bounds (127 cycles, 152 ns) still hold.
+     - minor
+     - The interface gives the figures of the erratum run on the mended RTL and the rebuilt netlists.
+     - the erratum run in every configuration's own checks

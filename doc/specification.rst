@@ -141,6 +141,11 @@ A challenge is consumed when the block reaches its step, and it can arrive early
 before step 7, because E is built in the accumulator that holds S. Columns of the next chunk can arrive while the
 data store still holds the current chunk, and the transpose memories absorb up to 256 of them.
 
+The data store goes back to the packer at the final fold, since the final beat's T[0] and A[0] are held in the
+sumcheck engine's registers. The next chunk's rows are therefore packed while the final beat waits on the result
+port, and a third chunk can start before that beat is accepted. The sequencer counts the chunks that have
+started at the column port and not ended, up to three, for STATUS.busy and the enable rules.
+
 Units
 -----
 

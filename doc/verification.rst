@@ -111,6 +111,53 @@ first_access and up to 30 s for the longest runs (workload and core_reset).
        to 0 with CHUNKS read back to back
      - 0.6 s
 
+Ingress run
+~~~~~~~~~~~
+
+The ingress run (tb/rsu_ingress_tb.sv, make ingress-a0, ingress-step, and ingress and ingress-gate in every
+configuration's own checks) is a bench of its own beside the locked testbench, written from the interface
+specification. It takes columns every cycle and, except in case 5, each challenge in the cycle after the beat
+that it depends on, and holds result beats as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Case
+     - Stimulus and check
+   * - 1
+     - chunk 1's beats 0 to 255 absorbed, chunk 0's final beat held 1,000 cycles. Beat 256 within 160 cycles of
+       the final beat's first offer, then at most one gap of 140 cycles
+   * - 2
+     - chunk 1 first offered 5 cycles after chunk 0's final beat is first offered, that beat held 1,000 cycles.
+       All 512 beats back to back
+   * - 3
+     - five chunks with random holds of hundreds to thousands of cycles, longest on final beats, STATUS and
+       CHUNKS read throughout against the port events (24 ns copy window, 8 ns lag)
+   * - 4
+     - a 200 ns core reset with chunk 0's final beat waiting, chunk 1 packed and 256 beats of chunk 2 absorbed,
+       then the restart of the interface specification
+   * - 5
+     - every challenge offered early and result beat 16 of chunk 0 held 3,000 cycles, so that beats 16 and 17
+       fill the result port and the final beat waits in the engine. Chunk 1 is first offered 200 cycles after
+       rho_10 is accepted, past the 70 cycles that rounds 8 to 10 can take (30 + 22 + 18, with rho_9 still in
+       the buffer). All 512 beats back to back
+
+In every case each result beat is checked against the reference model, each folding challenge accepted after
+the beat that it depends on against 4P + 14 cycles to the first offer of the beat that it produces, and the ID
+register against the part's revision.
+On the RTL before the store release (the parent of commit a0ceb02) the run fails: beat 256 came 1,005 cycles
+after the final beat's first offer in case 1, and the 512 beats of case 2 took 1,382 cycles. On the RTL of
+a0ceb02, which released the store when the final beat entered the result port, case 5 fails (chunk 1 stopped
+2,572 cycles after 256 beats). On the mended RTL beat 256 comes 3 cycles after the first offer and cases 2 and 5
+run back to back. The run also failed on copies of the RTL with busy read as 0, CHUNKS bit 0 cleared and a
+final-beat data bit flipped.
+
+Its limits: three chunks in flight are reached and reported (3,052 cycles in case 3) but not required, since the
+interface does not promise them; the core reset is one 200 ns pulse at one phase, not the 32 ns minimum in every
+phase; challenges are offered early only in case 5; and the statements for fewer than 256 absorbed beats and for sender
+pauses are not exercised, because columns come every cycle.
+
 Evaluation point pacing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
