@@ -30,6 +30,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set aspect 1.25                      ;# width over height, of the core and of the die
 set target_utilization 0.56          ;# cells after the scan swap plus macros, over the core
 set core_margin {2.70 2.16}          ;# core to die edge in x and y, in the same ratio
+
+# The outline was sized from the netlist of the RTL freeze (commit 6e3b9b2) and is fixed
+# since: 762 rows of 4,766 sites, die 262.764 x 210.060 um. A later netlist keeps it.
+set core_outline {762 4766}
 set row_halo {0.54 1.08}             ;# rows kept clear of macro sides and ends
 
 # MACRO GROUPS
