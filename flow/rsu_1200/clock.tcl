@@ -23,3 +23,13 @@ set hold_mend_register_margin 10     ;# ps, ends launched inside the block
 set hold_mend_paths 20               ;# paths from different start pins read at each end
 set hold_mend_cell BUFx2_ASAP7_75t_R
 set hold_mend_setup_room 50          ;# ps of setup that an end must have to take the cell
+
+# PORT HOLD TRIM
+# The mend reads the column inputs' ends a few ps better at FF than sign-off does, since it
+# takes the ports' reference arrival before the parasitics, and five skid ends and one
+# output-register end of the mended layout missed by up to 2.1 ps in sign-off.
+# flow/port_hold_trim.tcl reads the fast corner as sign-off does and slows cells on those
+# paths by a threshold flavour until each end has this margin in its own extraction, which
+# read the worst end 0.6 ps better than sign-off's.
+set port_hold_trim_margin 2          ;# ps, ends whose hold path starts at an input port
+set port_hold_trim_rounds 4          ;# flavour steps at most on one path
