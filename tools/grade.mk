@@ -35,7 +35,7 @@ GRADE_PIN_SOURCE := $(LAYOUT_DIR)/pdn.def
 
 GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_LAYOUT_DIR) LAYOUT_NETLIST=$(GRADE_SYNTH_DIR)/rsu.v \
   LAYOUT_SDC=$(GRADE_SDC) LAYOUT_GRADE=$(GRADE) VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEW_SDC_FILES="$(GRADE_SDC_FILES)" \
-  LAYOUT_HOLD_OPTIONS="$(GRADE_HOLD_OPTIONS)" LAYOUT_PIN_SOURCE=$(GRADE_PIN_SOURCE) LAYOUT_FINAL_START=hold_mend
+  LAYOUT_HOLD_OPTIONS="$(GRADE_HOLD_OPTIONS)" LAYOUT_PIN_SOURCE=$(GRADE_PIN_SOURCE) LAYOUT_FINAL_START=port_hold_trim
 
 GRADE_LAYOUT_TARGETS := grade-global-place grade-place grade-cts grade-global-route grade-route grade-final grade-gds \
   grade-views grade-layout-check grade-layout-unit-picture grade-congestion-map grade-layout-final-picture
