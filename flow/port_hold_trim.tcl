@@ -14,7 +14,12 @@ define_corners trim
 foreach lib [liberty_files trim] {
   read_liberty -corner trim $lib
 }
-read_db [layout_dir]/hold_mend.odb
+# The stage follows the last round of the mend (LAYOUT_TRIM_FROM, hold_mend by default).
+set trim_from hold_mend
+if {[info exists ::env(LAYOUT_TRIM_FROM)] && $::env(LAYOUT_TRIM_FROM) ne ""} {
+  set trim_from $::env(LAYOUT_TRIM_FROM)
+}
+read_db [layout_dir]/$trim_from.odb
 set block [ord::get_db_block]
 
 # PARASITICS AND MODES

@@ -92,6 +92,38 @@ proc take_spare {cluster master_prefix} {
   error "ECO: no free $master_prefix spare in cluster $cluster"
 }
 
+# The free spare of a kind that stands nearest to a given cell, in any cluster.
+proc take_nearest_spare {master_prefix near} {
+  set block [ord::get_db_block]
+  lassign [[inst_of $near] getLocation] near_x near_y
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(.+)_[0-9]+$} [$inst getName] -> cluster] ||
+        ![string match ${master_prefix}_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set low [$block findNet spare_${cluster}_low]
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {([$iterm isInputSignal] && [$iterm getNet] ne $low) ||
+          ([$iterm isOutputSignal] && [$iterm getNet] ne "NULL")} {
+        set free 0
+      }
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+    if {$free && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free $master_prefix spare"
+  }
+  set inst [lindex $best 1]
+  $inst setDoNotTouch 0
+  return $inst
+}
+
 proc output_net {inst name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   foreach iterm [$inst getITerms] {
@@ -130,9 +162,16 @@ set skid_valid_high [take_spare register INVx1]
 attach [$skid_valid_high findITerm A] [net_on $skid_valid QN]
 set net_skid_valid [output_net $skid_valid_high eco_skid_valid]
 
+# skid_data[256] can stand far down the strip from the skid's other registers (60 um in the
+# base of release 1.4, where its QN into the AO22 passed 110 ps), so the nearest spare buffer
+# takes its QN to the register port's cluster.
+set skid_last_drive [take_nearest_spare BUFx2 $skid_last]
+attach [$skid_last_drive findITerm A] [net_on $skid_last QN]
+set net_skid_last [output_net $skid_last_drive eco_skid_last_n]
+
 set arrived_low [take_spare register AO22x1]
 attach [$arrived_low findITerm A1] $net_skid_valid
-attach [$arrived_low findITerm A2] [net_on $skid_last QN]
+attach [$arrived_low findITerm A2] $net_skid_last
 attach [$arrived_low findITerm B1] [net_on $skid_valid QN]
 attach [$arrived_low findITerm B2] [net_on $out_last QN]
 set net_arrived_local [output_net $arrived_low eco_arrived_last_n_local]

@@ -22,3 +22,12 @@ set hold_mend_register_margin 12     ;# ps, ends launched inside the block
 set hold_mend_paths 20               ;# paths from different start pins read at each end
 set hold_mend_cell BUFx2_ASAP7_75t_R
 set hold_mend_setup_room 50          ;# ps of setup that an end must have to take the cell
+
+# PORT HOLD TRIM
+# The mend reads the column inputs' ends a few ps better at FF than sign-off, which found three
+# of them short by up to 0.44 ps in the first base of release 1.4. flow/port_hold_trim.tcl
+# slows cells on those paths by a threshold flavour until each end has this margin in its own
+# extraction, which reads such ends up to about 3 ps apart from sign-off's. 5 ps keeps the
+# stepping its 3 ps at ports, and the column inputs have about 100 ps of setup here.
+set port_hold_trim_margin 5          ;# ps, ends whose hold path starts at an input port
+set port_hold_trim_rounds 4          ;# flavour steps at most on one path
