@@ -35,7 +35,7 @@ COMPACT_PIN_SOURCE := $(LAYOUT_DIR)/pdn.def
 # Every stage of the derivative runs on 4 threads, so that it fits beside A0 and the grade.
 COMPACT_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_NETLIST=$(COMPACT_NETLIST) \
   LAYOUT_SDC=$(COMPACT_SDC) LAYOUT_GRADE=$(COMPACT) VIEWS_DIR=$(COMPACT_VIEWS_DIR) VIEW_SDC_FILES="$(COMPACT_SDC_FILES)" \
-  LAYOUT_HOLD_OPTIONS="$(COMPACT_HOLD_OPTIONS)" LAYOUT_PIN_SOURCE=$(COMPACT_PIN_SOURCE) LAYOUT_FINAL_START=hold_mend_again \
+  LAYOUT_HOLD_OPTIONS="$(COMPACT_HOLD_OPTIONS)" LAYOUT_PIN_SOURCE=$(COMPACT_PIN_SOURCE) LAYOUT_FINAL_START=port_hold_trim LAYOUT_TRIM_FROM=hold_mend_again \
   LAYOUT_THREADS=4
 
 COMPACT_LAYOUT_TARGETS := compact-floorplan compact-global-place compact-place compact-cts compact-global-route \

@@ -61,8 +61,11 @@ LAYOUT_FINAL_START ?= detail_route
 export LAYOUT_FINAL_START
 $(eval $(call layout_stage,hold_mend,flow/hold_mend.tcl,$(LAYOUT_DIR)/detail_route.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/hold_mend.odb $(LAYOUT_DIR)/hold_mend.rpt))
 $(eval $(call layout_stage,hold_mend_again,flow/hold_mend_again.tcl,$(LAYOUT_DIR)/hold_mend.odb flow/hold_mend.tcl $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/hold_mend_again.odb $(LAYOUT_DIR)/hold_mend_again.rpt))
-# The grade trims the column inputs' hold ends by threshold flavour after the mend (LAYOUT_FINAL_START=port_hold_trim).
-$(eval $(call layout_stage,port_hold_trim,flow/port_hold_trim.tcl,$(LAYOUT_DIR)/hold_mend.odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/port_hold_trim.odb $(LAYOUT_DIR)/port_hold_trim.rpt))
+# The grade and the derivative trim the column inputs' hold ends by threshold flavour after the
+# mend's last round (LAYOUT_FINAL_START=port_hold_trim, LAYOUT_TRIM_FROM=that round).
+LAYOUT_TRIM_FROM ?= hold_mend
+export LAYOUT_TRIM_FROM
+$(eval $(call layout_stage,port_hold_trim,flow/port_hold_trim.tcl,$(LAYOUT_DIR)/$(LAYOUT_TRIM_FROM).odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/port_hold_trim.odb $(LAYOUT_DIR)/port_hold_trim.rpt))
 $(eval $(call layout_stage,final,flow/final.tcl,$(LAYOUT_DIR)/$(LAYOUT_FINAL_START).odb $(LAYOUT_CONSTRAINTS) $(LATE_COMMON),$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.rpt))
 
 # GDS

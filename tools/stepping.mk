@@ -112,7 +112,7 @@ step-signoff: step-build
 # The base's own checks on the stepping, the spares that its connections used, the erratum run on
 # its RTL and netlist against the 8-cycle statement, the ingress run on both, and the hold left at the
 # fast corner.
-STEP_SPARES_USED := 7
+STEP_SPARES_USED := 8
 step-checks:
 	$(MAKE) --no-print-directory -f tools/checks.mk checks LAYOUT_DIR=$(STEP_LAYOUT_DIR) SIGNOFF_OUT=$(STEP_SIGNOFF_OUT) \
 	  CHECKS_DIR=$(STEP_CHECKS_DIR) CHECK_SDC_DIR=constraints/$(COMPACT) UTILIZATION_PCT=62.4 \
