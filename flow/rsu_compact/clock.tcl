@@ -16,18 +16,19 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # the metal stepping its 7 ps there: with one round at 10 ps or 12 ps sign-off read 6.98 ps at
 # an SRAM data pin of release 1.3's base, which its one mend cell had not lifted far enough
 # (tools/compact.mk runs the second round). Ends whose hold path starts at an input port keep
-# 3 ps, since the port's minimum input delay decides hold there.
-set hold_mend_margin 3               ;# ps, ends whose hold path starts at an input port
+# 8 ps by the mend's reading, which takes the ports' reference arrival before the parasitics and
+# reads those ends 3 to 5 ps better than sign-off: at 3 ps, three col_data ends of the first base
+# of release 1.4 missed by up to 0.44 ps in sign-off. The column inputs have about 100 ps of
+# setup here, so their ends can take a mend cell.
+set hold_mend_margin 8               ;# ps, ends whose hold path starts at an input port
 set hold_mend_register_margin 12     ;# ps, ends launched inside the block
 set hold_mend_paths 20               ;# paths from different start pins read at each end
 set hold_mend_cell BUFx2_ASAP7_75t_R
 set hold_mend_setup_room 50          ;# ps of setup that an end must have to take the cell
 
 # PORT HOLD TRIM
-# The mend reads the column inputs' ends a few ps better at FF than sign-off, which found three
-# of them short by up to 0.44 ps in the first base of release 1.4. flow/port_hold_trim.tcl
-# slows cells on those paths by a threshold flavour until each end has this margin in its own
-# extraction, which reads such ends up to about 3 ps apart from sign-off's. 5 ps keeps the
-# stepping its 3 ps at ports, and the column inputs have about 100 ps of setup here.
+# After the mend, flow/port_hold_trim.tcl reads the port ends as sign-off does and slows cells
+# on any path still under this margin by a threshold flavour. Its own extraction reads such
+# ends up to about 3 ps apart from sign-off's, and 5 ps keeps the stepping its 3 ps at ports.
 set port_hold_trim_margin 5          ;# ps, ends whose hold path starts at an input port
 set port_hold_trim_rounds 4          ;# flavour steps at most on one path
