@@ -38,11 +38,16 @@ GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_LAYOUT_DIR) LAYOUT_
   LAYOUT_HOLD_OPTIONS="$(GRADE_HOLD_OPTIONS)" LAYOUT_PIN_SOURCE=$(GRADE_PIN_SOURCE) LAYOUT_FINAL_START=port_hold_trim
 
 GRADE_LAYOUT_TARGETS := grade-global-place grade-place grade-cts grade-global-route grade-route grade-final grade-gds \
-  grade-views grade-layout-check grade-layout-unit-picture grade-congestion-map grade-layout-final-picture
+  grade-views grade-layout-unit-picture grade-congestion-map grade-layout-final-picture
 
-.PHONY: $(GRADE_LAYOUT_TARGETS) grade-power-sources
+.PHONY: $(GRADE_LAYOUT_TARGETS) grade-power-sources grade-layout-check
 $(GRADE_LAYOUT_TARGETS): grade-synth $(GRADE_PIN_SOURCE)
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+# The grade's starting utilization in A0's outline follows its netlist (flow/rsu_1200/setup.tcl).
+GRADE_UTILIZATION_PCT := 56.5
+grade-layout-check: grade-synth $(GRADE_PIN_SOURCE)
+	$(GRADE_MAKE) layout-check LAYOUT_CHECK_OPTIONS="--utilization 0.565"
 
 grade-power-sources: grade-synth $(GRADE_PIN_SOURCE)
 	$(GRADE_MAKE) $(GRADE_LAYOUT_DIR)/power_sources.toml
@@ -73,7 +78,7 @@ grade-signoff: grade-build
 grade-checks:
 	$(MAKE) --no-print-directory -f tools/checks.mk checks LAYOUT_DIR=$(GRADE_LAYOUT_DIR) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
 	  CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_SDC_DIR=constraints/$(GRADE) PINS_REFERENCE_LEF=$(VIEWS_DIR)/rsu.lef \
-	  PINS_LEF=$(GRADE_VIEWS_DIR)/rsu.lef \
+	  PINS_LEF=$(GRADE_VIEWS_DIR)/rsu.lef UTILIZATION_PCT=$(GRADE_UTILIZATION_PCT) \
 	  CHECK_TARGETS="check-utilization check-vt check-clock-slew check-scan check-xprop check-pins errata errata-gate ingress ingress-gate"
 
 # CI: the grade's function checks, synthesis and its proof, placement with its stops and proof,
