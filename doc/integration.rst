@@ -1,7 +1,7 @@
 RSU integration notes
 =====================
 
-The RSU is a flat hard block in ASAP7, 262.764 x 210.060 um, with 95,146 standard cells after routing (71,967
+The RSU is a flat hard block in ASAP7, 262.764 x 210.060 um, with 97,272 standard cells after routing (71,993
 from synthesis) and twelve SRAM macros, and the accelerator carries 16 copies. Each copy takes its columns from one HBM3E pseudo-channel on its west edge, and exchanges
 challenges and results with the Fiat-Shamir transcript unit on its east edge. The register port and scan sit on
 the north edge. The port protocols and register map are in the RSU interface specification, and the budgets are
@@ -134,7 +134,7 @@ Pins
      - 259
    * - east
      - M4, M6
-     - chal_* in the north part, res_* in the south part
+     - chal_* from 115.7 to 149.2 um, res_* on either side of them (19 pins to the north)
      - 389
    * - north
      - M5, M7
@@ -142,7 +142,7 @@ Pins
      - 94
 
 Pins of one layer stand at least 0.5 um apart, and the pins of an edge's two layers share places, so the east
-pins take 51.6 to 152.4 um of the edge and the west pins 56.3 to 185.8 um. The exact positions are in the LEF
+pins take 53.2 to 154.1 um of the edge and the west pins 68.5 to 195.0 um. The exact positions are in the LEF
 view, and both revisions have the same pins. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs with
 a 5 fF load. A longer wire outside the block must be buffered by the chip.
 
@@ -180,7 +180,7 @@ clock at the block's registers:
 The Liberty views give the same boundary from the clock pins, with the tree's insertion inside. The figures
 below are, for each bus, the worst bit at the smallest slew and load of the tables: for an input the larger of
 the rising- and falling-data hold constraints, for an output the earliest and the latest clock-to-output of its
-bits and edges (make view-arcs, checks/view_arcs.py, on the views of release 1.1's build; B0 in brackets where
+bits and edges (make view-arcs, checks/view_arcs.py, on the views of release 1.4; B0 in brackets where
 it differs from A0):
 
 .. list-table::
@@ -192,54 +192,54 @@ it differs from A0):
      - TT
      - FF
    * - col_data hold after clk
-     - 172.6 (157.4) ps
-     - 142.3 (134.0) ps
-     - 125.1 (120.2) ps
+     - 130.6 ps
+     - 116.8 ps
+     - 106.9 ps
    * - col_valid and col_last hold after clk
-     - 168.2 (168.1) ps
-     - 135.4 (133.5) ps
-     - 121.3 (115.0) ps
+     - 161.8 (146.4) ps
+     - 134.9 (126.1) ps
+     - 119.1 (113.6) ps
    * - chal_data hold after clk
-     - 186.2 (186.0) ps
-     - 148.0 ps
-     - 128.5 (127.1) ps
+     - 99.7 (99.8) ps
+     - 95.7 (95.8) ps
+     - 92.3 (92.4) ps
    * - chal_valid hold after clk
-     - 142.6 (142.3) ps
-     - 115.8 (115.6) ps
-     - 102.8 (102.7) ps
+     - 108.6 (108.7) ps
+     - 97.9 (98.0) ps
+     - 90.9 ps
    * - res_ready hold after clk
-     - 183.0 (158.1) ps
-     - 144.3 (128.2) ps
-     - 123.3 (111.9) ps
+     - 104.8 ps
+     - 90.8 ps
+     - 88.4 (88.5) ps
    * - reg_addr, reg_req, reg_wdata, reg_write hold after reg_clk
-     - 16.4 ps
-     - 18.5 ps
-     - 16.5 ps
+     - 23.4 (1.6) ps
+     - 22.3 (9.0) ps
+     - 19.4 (11.2) ps
    * - clk to res_data
-     - 368.0 to 593.7 ps
-     - 268.8 to 410.6 ps
-     - 212.0 to 307.9 ps
+     - 361.5 to 520.6 ps
+     - 265.2 to 370.7 ps
+     - 210.7 to 286.2 ps
    * - clk to res_valid and res_last
-     - 429.6 to 457.1 (430.2 to 457.8) ps
-     - 307.5 to 325.1 (307.9 to 325.5) ps
-     - 238.7 to 251.2 (239.0 to 251.6) ps
+     - 401.3 to 443.1 (402.3 to 444.1) ps
+     - 290.6 to 319.0 (291.2 to 319.6) ps
+     - 228.4 to 249.0 (228.9 to 249.5) ps
    * - clk to col_ready, chal_ready
-     - 415.1 to 474.1 (415.9 to 474.5) ps
-     - 302.2 to 335.4 (302.7 to 335.7) ps
-     - 238.6 to 257.6 (238.9 to 257.8) ps
+     - 393.6 to 421.0 ps
+     - 287.1 to 309.4 ps
+     - 227.0 to 246.9 (227.1 to 246.9) ps
    * - reg_clk to reg_rdata and reg_ack
-     - 168.9 to 197.3 ps
-     - 118.1 to 134.6 ps
-     - 88.9 to 99.6 ps
+     - 161.8 to 194.5 ps
+     - 114.0 to 134.1 (113.9 to 134.1) ps
+     - 86.7 to 100.5 ps
 
-Release 1.0's notes gave the rising-data hold of bit 0 only (111 ps for col_data at FF); the worst bit with
-falling data needs 125.1 ps, as above.
+Release 1.0's notes gave the rising-data hold of bit 0 only (111 ps for col_data at FF), where the table gives
+the worst bit with either data edge.
 
-The clock insertion delay from clk to the registers is 225 to 274 ps at SS (mean 260), 170 to 205 ps at TT
-and 140 to 169 ps at FF, and from reg_clk 62, 46 and 37 ps (own clock-slew script on sign-off's parasitics).
+The clock insertion delay from clk to the registers is 211 to 272 ps at SS (mean 252), 161 to 209 ps at TT
+and 133 to 173 ps at FF, and from reg_clk 61, 45 and 37 ps (own clock-slew script on sign-off's parasitics).
 The chip must balance its clock at the sending and receiving registers to these latencies. The hold figures
-above show that a sender whose column data changes less than 125 ps after clk at the pin at FF (173 ps at SS),
-or whose challenge data changes less than 129 ps (186 ps at SS), breaks hold inside A0.
+above show that a sender whose column data, valid or last changes less than 120 ps after clk at the pin at FF
+(162 ps at SS), or whose challenge data or valid changes less than 93 ps (109 ps at SS), breaks hold inside A0.
 
 Hold inside the block is signed off with the block's own constraints, from its clock pins with the driving cell
 and slew that they state. Timing of a whole chip with the block's netlist and SPEF in it can read that hold a
@@ -248,19 +248,18 @@ kit. The block's own worst hold slack at FF, with its hold uncertainty counted (
 and the compact derivative), on paths launched inside the block, and on paths from an input port, whose hold is
 the constraints' minimum input delay and which the chip's own timing of the sender replaces:
 
-- A0: +9.8 ps inside (a scan hop into a weight-store read register); from ports +0.5 ps, scan_in[1] into its
-  chain's first flop in shift mode, and +9.7 ps, reg_req, in func.
-- B0: +10.9 ps inside; from ports +4.7 ps, reg_req, in both modes.
-- 1.2 GHz grade: +7.1 ps inside (a data-store SRAM write-data pin, whose hold time comes from the typical-only
-  SRAM view: an estimate); from ports +6.9 ps, scan_in[7] into its chain's first flop in shift mode. The
-  grade's mend on routes keeps this room on purpose (the grade's run record, 1.2 GHz speed grade, hold room
-  for chip timing).
-- Compact derivative, base layers of release 1.3: +9.5 ps inside (a scan hop from the weight expander's
-  multiplier into its challenge registers); from ports +4.4 ps, scan_in[7] in shift mode, and +6.8 ps,
-  reg_write, in func (own hold-reserve check of make compact-checks). Its mend on routes keeps this room in two
-  rounds (RSU specification, compact derivative, layout).
-- Compact derivative, metal stepping: +9.5 ps inside, from ports +4.4 ps in shift mode and +6.9 ps in func (own
-  hold-reserve check of make step-checks).
+- A0: +5.2 ps inside (a scan hop from a weight expander register into a result-port drain register); from
+  ports +0.7 ps, scan_in[7] into its chain's first flop in shift mode, and +5.9 ps, reg_addr[2], in func.
+- B0: +5.8 ps inside; from ports +9.4 ps, reg_addr[2], in both modes.
+- 1.2 GHz grade: +7.5 ps inside (a scan hop between two accumulator registers of the subfield array); from
+  ports +0.7 ps, col_data[238] into its ingress skid register, in both modes. The grade's mend on routes keeps
+  this room on purpose (the grade's run record, 1.2 GHz speed grade, hold room for chip timing).
+- Compact derivative, base layers of release 1.4: +9.95 ps inside (a data-store write-data register into its
+  SRAM pin, an estimate); from ports +4.6 ps, col_data[31] into its ingress output register, in both modes (own
+  hold-reserve check of make compact-checks, and sign-off). Its mend on routes keeps this room in two rounds,
+  with 8 ps at port ends (RSU specification, compact derivative, layout).
+- Compact derivative, metal stepping: from ports +4.6 ps, as in the base (sign-off); its own hold-reserve check
+  had not finished when these notes were written.
 
 Power feed
 ----------
@@ -274,9 +273,9 @@ Power feed
   apart along each of the three straps of its rail under it (the bump feed points that the grid stage
   writes; 256 for VDD and 240 for VSS). The chip floorplan must keep that offset.
 - Static IR drop within the block is at most 3% per rail, counted from the bump to the cell rail. The
-  sign-off run on the workload gives 1.48% for A0, with each SRAM taken at 6 mW. Drop in the package and bumps
+  sign-off run on the workload gives 1.49% for A0, with each SRAM taken at 6 mW. Drop in the package and bumps
   is the chip's share and is outside that figure.
-- The block draws 128.6 mW on the workload at 1.0 GHz (A0 sign-off), of which 106 mW are the twelve SRAMs as
+- The block draws 128.3 mW on the workload at 1.0 GHz (A0 sign-off), of which 106 mW are the twelve SRAMs as
   their views and the 6 mW each state. These figures rest on the typical-only SRAM views and are estimates.
 
 Scan
@@ -460,8 +459,8 @@ placement, so the order of flops along a chain, and with it the test patterns, d
 - Its rules are B0's: 10 ps hold uncertainty and 110 ps data transition, in constraints/rsu_1200/. The crossing
   and reset bounds are 833 ps.
 
-Boundary arcs of the grade's views beside A0's (make view-arcs, on the views of the grade's release build from
-commit 7d08dfc), worst bit of each bus at the smallest slew and load of the tables, as in the A0 table above:
+Boundary arcs of the grade's views beside A0's (make view-arcs, on the grade's views of release 1.4), worst bit
+of each bus at the smallest slew and load of the tables, as in the A0 table above:
 
 .. list-table::
    :header-rows: 1
@@ -472,57 +471,57 @@ commit 7d08dfc), worst bit of each bus at the smallest slew and load of the tabl
      - TT
      - FF
    * - col_data hold after clk
-     - 170.5 (172.6) ps
-     - 135.0 (142.3) ps
-     - 115.5 (125.1) ps
+     - 179.4 (130.6) ps
+     - 138.0 (116.8) ps
+     - 118.8 (106.9) ps
    * - col_valid and col_last hold after clk
-     - 186.5 (168.2) ps
-     - 141.1 (135.4) ps
-     - 116.8 (121.3) ps
+     - 165.0 (161.8) ps
+     - 128.6 (134.9) ps
+     - 108.9 (119.1) ps
    * - chal_data hold after clk
-     - 151.9 (186.2) ps
-     - 125.8 (148.0) ps
-     - 111.6 (128.5) ps
+     - 170.0 (99.7) ps
+     - 136.3 (95.7) ps
+     - 118.2 (92.3) ps
    * - chal_valid hold after clk
-     - 142.5 (142.6) ps
-     - 114.5 (115.8) ps
-     - 100.7 (102.8) ps
+     - 138.4 (108.6) ps
+     - 113.4 (97.9) ps
+     - 98.6 (90.9) ps
    * - res_ready hold after clk
-     - 158.5 (183.0) ps
-     - 121.5 (144.3) ps
-     - 103.8 (123.3) ps
+     - 169.5 (104.8) ps
+     - 134.2 (90.8) ps
+     - 116.7 (88.4) ps
    * - reg_addr, reg_req, reg_wdata, reg_write hold after reg_clk
-     - 10.2 (16.4) ps
-     - 13.0 (18.5) ps
-     - 14.0 (16.5) ps
+     - 7.9 (23.4) ps
+     - 11.6 (22.3) ps
+     - 14.9 (19.4) ps
    * - clk to res_data
-     - 349.2 to 426.3 (368.0 to 593.7) ps
-     - 253.6 to 307.8 (268.8 to 410.6) ps
-     - 199.6 to 241.2 (212.0 to 307.9) ps
+     - 347.7 to 460.6 (361.5 to 520.6) ps
+     - 254.5 to 332.3 (265.2 to 370.7) ps
+     - 200.6 to 261.4 (210.7 to 286.2) ps
    * - clk to res_valid and res_last
-     - 353.8 to 367.1 (429.6 to 457.1) ps
-     - 256.3 to 266.4 (307.5 to 325.1) ps
-     - 201.2 to 208.9 (238.7 to 251.2) ps
+     - 382.5 to 399.4 (401.3 to 443.1) ps
+     - 277.3 to 286.9 (290.6 to 319.0) ps
+     - 218.3 to 224.4 (228.4 to 249.0) ps
    * - clk to col_ready, chal_ready
-     - 351.2 to 368.5 (415.1 to 474.1) ps
-     - 260.7 to 271.3 (302.2 to 335.4) ps
-     - 211.1 to 216.1 (238.6 to 257.6) ps
+     - 317.1 to 379.1 (393.6 to 421.0) ps
+     - 239.6 to 276.8 (287.1 to 309.4) ps
+     - 195.7 to 219.9 (227.0 to 246.9) ps
    * - reg_clk to reg_rdata and reg_ack
-     - 169.2 to 215.0 (168.9 to 197.3) ps
-     - 119.1 to 147.7 (118.1 to 134.6) ps
-     - 90.0 to 110.2 (88.9 to 99.6) ps
+     - 171.8 to 221.8 (161.8 to 194.5) ps
+     - 120.5 to 151.6 (114.0 to 134.1) ps
+     - 90.9 to 112.4 (86.7 to 100.5) ps
 
-A sender whose column data or valid changes less than 117 ps after clk at the pin at FF (187 ps at SS), or
-whose challenge data changes less than 112 ps (152 ps at SS), breaks hold inside the grade.
+A sender whose column data changes less than 119 ps after clk at the pin at FF (180 ps at SS), or whose
+challenge data changes less than 119 ps (171 ps at SS), breaks hold inside the grade.
 
-The grade's clock insertion delay from clk to the registers is 221 to 278 ps at SS (mean 263), 161 to 208 ps at
-TT (mean 194) and 128 to 169 ps at FF (mean 157), and from reg_clk 69, 51 and 41 ps (own clock-slew script of
-make grade-checks, on the parasitics of the sign-off run in make grade-signoff), against A0's means of 260, 196 and 161 ps. The chip balances
-its clock to these latencies as for A0.
+The grade's clock insertion delay from clk to the registers is 211 to 272 ps at SS (mean 253), 154 to 202 ps at
+TT (mean 187) and 123 to 164 ps at FF (mean 151), and from reg_clk 66, 49 and 39 ps (own clock-slew script of
+make grade-checks, on the parasitics of the sign-off run in make grade-signoff), against A0's means of 252, 192
+and 159 ps. The chip balances its clock to these latencies as for A0.
 
-- Power on the workload was 154.5 mW at TT (A0 129 mW) in the grade's sign-off of release 1.1 (whole sign-off
-  runs, release 1.1), of which 126.9 mW are the SRAMs at 7.2 mW each as the grade's limits state them, and static IR
-  drop 1.79% on VDD and 1.24% on VSS (limit 3%). Both rest on the typical-only SRAM views and are estimates.
+- Power on the workload was 155.0 mW at TT (A0 128 mW) in the grade's sign-off of release 1.4, of which 126.8 mW
+  are the SRAMs at 7.2 mW each as the grade's limits state them, and static IR drop 1.80% on VDD and 1.23% on
+  VSS (limit 3%). Both rest on the typical-only SRAM views and are estimates.
 - The grade's netlist, SPEF and Liberty views differ from A0's and B0's, so a chip that moves to the grade
   takes all of them from build/rsu_1200/views (make grade-views).
 
@@ -536,9 +535,9 @@ the pins along each edge are A0's. The chip takes from build/rsu_compact/views (
 LEF, netlist, SPEF, Liberty and SDC views, since the layout is new.
 
 - Pins sit at the same fraction of each edge as A0's, each on the nearest track of its layer: the west pins
-  from 53.4 to 176.3 um, the east pins from 48.9 to 144.6 um (challenge port in the north part, result port in
-  the south part), the north pins from 3.8 to 245.2 um with clk near the middle. Pins of one layer stand about
-  0.47 um apart. The exact positions are in its LEF.
+  from 65.0 to 185.0 um, the east pins from 50.4 to 146.1 um (challenge port from 109.7 to 141.6 um, result
+  port on either side of it), the north pins from 3.9 to 245.1 um with clk near the middle. Pins of one layer
+  stand about 0.47 um apart. The exact positions are in its LEF.
 - Its rules are B0's: 10 ps hold uncertainty and 110 ps data transition, in constraints/rsu_compact/.
 - The supply pins are the M9 straps as in A0, at the same pitches from the die's origin. The bumps keep A0's
   50 um grid from (12.5, 12.5) um, which gives 20 pads of each rail, each given to sign-off as twelve points.
@@ -546,7 +545,7 @@ LEF, netlist, SPEF, Liberty and SDC views, since the layout is new.
 Release 1.3 lays the derivative out again with spare cells in its base layers, for fixes in metal alone (RSU
 specification, compact derivative, spare cells). This layout replaces release 1.2's derivative layout, which is
 taken as not taped out, under the same configuration name and revision 0x01. The spares are placed after global
-placement, so the floorplan, outline, pins, supply pins and bumps are release 1.2's. The netlist after layout,
+placement, so the floorplan, outline, supply pins and bumps are release 1.2's. The netlist after layout,
 the parasitics, the timing views, the clock tree and the scan chains are new, and a chip that took release
 1.2's views takes all of them again.
 
@@ -568,11 +567,11 @@ the parasitics, the timing views, the clock tree and the scan chains are new, an
        - 124
 
   The order of flops along each chain, and with it the test patterns, follow the new placement.
-- The clock latencies and the boundary arcs below are those of release 1.3's views and replace release 1.2's.
-  The chip balances its clock to them as for A0.
+- The boundary arcs below are those of release 1.4's views, the clock latencies those of release 1.3's, and
+  both replace release 1.2's. The chip balances its clock to them as for A0.
 
-Boundary arcs of the base layers' views beside A0's (make view-arcs, on build/rsu_compact/views of this build,
-with the flow of commit 60d889f), worst bit of each bus at the smallest slew and load of the tables:
+Boundary arcs of the base layers' views beside A0's (make view-arcs, on build/rsu_compact/views of release
+1.4), worst bit of each bus at the smallest slew and load of the tables:
 
 .. list-table::
    :header-rows: 1
@@ -583,62 +582,61 @@ with the flow of commit 60d889f), worst bit of each bus at the smallest slew and
      - TT
      - FF
    * - col_data hold after clk
-     - 152.3 (172.6) ps
-     - 128.4 (142.3) ps
-     - 114.9 (125.1) ps
+     - 153.4 (130.6) ps
+     - 125.1 (116.8) ps
+     - 111.1 (106.9) ps
    * - col_valid and col_last hold after clk
-     - 165.7 (168.2) ps
-     - 136.2 (135.4) ps
-     - 120.4 (121.3) ps
+     - 162.9 (161.8) ps
+     - 126.1 (134.9) ps
+     - 107.0 (119.1) ps
    * - chal_data hold after clk
-     - 156.4 (186.2) ps
-     - 129.3 (148.0) ps
-     - 115.7 (128.5) ps
+     - 160.1 (99.7) ps
+     - 128.8 (95.7) ps
+     - 111.5 (92.3) ps
    * - chal_valid hold after clk
-     - 112.7 (142.6) ps
-     - 95.8 (115.8) ps
-     - 86.9 (102.8) ps
+     - 105.8 (108.6) ps
+     - 93.1 (97.9) ps
+     - 86.9 (90.9) ps
    * - res_ready hold after clk
-     - 161.5 (183.0) ps
-     - 127.3 (144.3) ps
-     - 109.8 (123.3) ps
+     - 150.4 (104.8) ps
+     - 122.3 (90.8) ps
+     - 106.1 (88.4) ps
    * - reg_addr, reg_req, reg_wdata, reg_write hold after reg_clk
-     - 4.2 (16.4) ps
-     - 8.6 (18.5) ps
-     - 14.8 (16.5) ps
+     - -6.6 (23.4) ps
+     - 3.7 (22.3) ps
+     - 7.4 (19.4) ps
    * - clk to res_data
-     - 357.1 to 465.9 (368.0 to 593.7) ps
-     - 260.2 to 327.6 (268.8 to 410.6) ps
-     - 205.5 to 250.3 (212.0 to 307.9) ps
+     - 334.0 to 505.3 (361.5 to 520.6) ps
+     - 242.6 to 360.6 (265.2 to 370.7) ps
+     - 191.2 to 284.9 (210.7 to 286.2) ps
    * - clk to res_valid and res_last
-     - 452.2 to 475.5 (429.6 to 457.1) ps
-     - 324.4 to 335.2 (307.5 to 325.1) ps
-     - 251.1 to 256.6 (238.7 to 251.2) ps
+     - 380.5 to 463.4 (401.3 to 443.1) ps
+     - 277.2 to 328.8 (290.6 to 319.0) ps
+     - 219.4 to 255.9 (228.4 to 249.0) ps
    * - clk to col_ready, chal_ready
-     - 412.5 to 459.9 (415.1 to 474.1) ps
-     - 298.0 to 328.5 (302.2 to 335.4) ps
-     - 232.9 to 255.0 (238.6 to 257.6) ps
+     - 397.7 to 425.4 (393.6 to 421.0) ps
+     - 287.6 to 303.3 (287.1 to 309.4) ps
+     - 225.3 to 236.3 (227.0 to 246.9) ps
    * - reg_clk to reg_rdata and reg_ack
-     - 182.8 to 241.3 (168.9 to 197.3) ps
-     - 127.4 to 163.7 (118.1 to 134.6) ps
-     - 95.9 to 120.5 (88.9 to 99.6) ps
+     - 173.5 to 196.4 (161.8 to 194.5) ps
+     - 121.0 to 134.4 (114.0 to 134.1) ps
+     - 90.7 to 100.0 (86.7 to 100.5) ps
 
-A sender whose column data, valid or last changes less than 121 ps after clk at the pin at FF (166 ps at SS),
-or whose challenge data changes less than 116 ps (157 ps at SS), breaks hold inside the derivative.
+A sender whose column data or valid changes less than 112 ps after clk at the pin at FF (163 ps at SS), or
+whose challenge data changes less than 112 ps (161 ps at SS), breaks hold inside the derivative.
 
 The derivative's clock insertion delay from clk to its 15,051 register and 12 SRAM clock pins is 248.1 to
 281.8 ps at SS (mean 265.2), 182.4 to 205.9 ps at TT (mean 195.4) and 146.9 to 168.9 ps at FF (mean 157.5), and
 from reg_clk to its 124 registers 64.9, 48.0 and 38.9 ps on average, in both modes (own clock-slew script in the
-base's own checks of this build, make compact-checks, on the parasitics of its sign-off). A0's means are 260, 196
-and 161 ps.
+base's own checks of this build, make compact-checks, on the parasitics of its sign-off). A0's means are 252, 192
+and 159 ps.
 
-- Power on the workload is 130.3 mW at TT (A0 128.6 mW) in the base's sign-off of this build, of which 106.0 mW
-  are the SRAMs, and static IR drop 1.42% on VDD (9.95 mV) and 1.18% on VSS (8.25 mV) in the same run (limit
-  3%). Both rest on the typical-only SRAM views and are estimates.
-- That sign-off (signoff/rsu_compact.toml, on the layout of commit 60d889f's flow) ended SIGNOFF PASS with 29
-  checks passed. Its worst setup is +48.9 ps at SS and its worst hold +4.4 ps at FF in shift mode (scan_in[7]).
-- The base's own checks (make compact-checks) pass on the same layout and parasitics: utilization 62.42%, SLVT
-  0.76% of cells, hold buffers 1.44% of cell area, clock slew at every tree pin, all eight chains shifted, the
+- Power on the workload is 128.5 mW at TT (A0 128.3 mW) in the base's sign-off of release 1.4, and static IR
+  drop 1.42% (9.94 mV) in the same run (limit 3%). Both rest on the typical-only SRAM views and are estimates.
+- That sign-off (signoff/rsu_compact.toml, on the layout of commit 9bf251c) ended SIGNOFF PASS with 29 checks
+  passed. Its worst setup is +98.9 ps at SS and its worst hold +4.6 ps at FF in both modes (col_data[31]).
+- The base's own checks (make compact-checks) run on the same layout and parasitics: utilization 62.46%, SLVT
+  1.4% of cells, hold buffers 1.05% of cell area, clock slew at every tree pin, all eight chains shifted, the
   four-state run, the pins against A0's, the 203 spare instances in place and unused, the hold reserve at FF
   and the erratum run at revision 1 on the RTL and on the final netlist.
 - Against the 1.0 GHz part, the derivative differs in its outline, pin positions, floorplan, grid extent, spare
@@ -649,7 +647,7 @@ Metal stepping of the compact derivative
 ----------------------------------------
 
 The metal stepping (configuration rsu_compact_m1) is the compact derivative's first stepping, made on the base
-layers of release 1.3 by changes to the metal layers alone. It reads revision 0x02 in the ID register
+layers of release 1.4 by changes to the metal layers alone. It reads revision 0x02 in the ID register
 (0x52530220 at N = 32) and carries the fixes of E1 and E2 (errata, above). A chip moves from the base layers to
 the stepping by taking its metal masks and its views.
 
@@ -691,8 +689,8 @@ chip takes the stepping's LEF with its other views. The netlist, SPEF, Liberty a
 own, timed against the base's constraint files, and its clock latencies and boundary arcs come from those
 views.
 
-The stepping's views give the base's boundary arcs (make view-arcs, on build/rsu_compact_m1/views of this build,
-with the flow of commit 60d889f) except for these, which move by 0.3 ps at most:
+The stepping's views give the base's boundary arcs (make view-arcs, on build/rsu_compact_m1/views of release
+1.4) except for these, which move by 0.1 ps at most:
 
 .. list-table::
    :header-rows: 1
@@ -703,33 +701,33 @@ with the flow of commit 60d889f) except for these, which move by 0.3 ps at most:
      - TT
      - FF
    * - col_valid and col_last hold after clk
-     - 165.8 (165.7) ps
-     - 136.2 (136.2) ps
-     - 120.4 (120.4) ps
+     - 163.0 (162.9) ps
+     - 126.2 (126.1) ps
+     - 107.0 (107.0) ps
    * - reg_addr, reg_req, reg_wdata, reg_write hold after reg_clk
-     - 4.3 (4.2) ps
-     - 8.6 (8.6) ps
-     - 14.8 (14.8) ps
+     - -6.6 (-6.6) ps
+     - 3.8 (3.7) ps
+     - 7.5 (7.4) ps
    * - clk to col_ready, chal_ready
-     - 412.5 to 460.1 (412.5 to 459.9) ps
-     - 298.0 to 328.6 (298.0 to 328.5) ps
-     - 232.9 to 255.1 (232.9 to 255.0) ps
+     - 397.7 to 425.5 (397.7 to 425.4) ps
+     - 287.6 to 303.4 (287.6 to 303.3) ps
+     - 225.3 to 236.3 (225.3 to 236.3) ps
    * - reg_clk to reg_rdata and reg_ack
-     - 182.8 to 241.6 (182.8 to 241.3) ps
-     - 127.4 to 163.9 (127.4 to 163.7) ps
-     - 95.9 to 120.7 (95.9 to 120.5) ps
+     - 173.6 to 196.4 (173.5 to 196.4) ps
+     - 121.0 to 134.4 (121.0 to 134.4) ps
+     - 90.8 to 100.0 (90.7 to 100.0) ps
 
 Its clock tree is the base's cell for cell and wire for wire, since no clock net is among the changed nets and
 the held-wire check found every other net wired as in the base. On its own parasitics (own clock-slew script of
 make step-checks) its insertion delay from clk is the base's, 248.1 to 281.8 ps at SS (mean 265.2), 195.4 ps at
 TT and 157.5 ps at FF on average, and from reg_clk 65.0, 48.0 and 38.9 ps, within 0.1 ps of the base's.
 
-The stepping's sign-off in this build (signoff/rsu_compact_m1.toml, on base layers of commit 60d889f's flow)
-ended SIGNOFF PASS with 30 checks passed, its frozen check among them with no change to the base layers, pins,
-pin order, outline, clock tree or ports. Its worst setup is +48.9 ps at SS, its worst hold +4.4 ps at FF in
-shift mode, and its worst data slew 105.0 ps at SS, all as in the base.
+The stepping's sign-off of release 1.4 (signoff/rsu_compact_m1.toml, on the base layers of commit 9bf251c) ended
+SIGNOFF FAIL with 29 checks passed: its frozen check found no change to the base layers, pins, pin order,
+outline, clock tree or ports, but 8 pins of one net exceed the 110 ps slew limit at SS (120.1 ps at the spare
+AND2's input), which stands open in signoff/pending. Its worst setup is +98.9 ps at SS and its worst hold
++4.6 ps at FF, as in the base.
 
-Its own checks (make step-checks) pass. They hold its hold slack at FF to at least 7 ps at every end launched
-inside the block and 3 ps at every end launched at an input port, as the base's checks do (RSU specification,
-metal stepping), and read 9.54 ps inside the block and 6.86 ps (func) and 4.45 ps (shift) at ports, against the
-base's 9.54, 6.83 and 4.41 ps.
+Its own checks (make step-checks) hold its hold slack at FF to at least 7 ps at every end launched inside the
+block and 3 ps at every end launched at an input port, as the base's checks do (RSU specification, metal
+stepping); the base reads 9.95 ps inside the block and 4.64 ps at ports. The stepping's own run of them had not finished when these notes were written.

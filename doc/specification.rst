@@ -635,8 +635,9 @@ Pins
      - 259
    * - east
      - M4, M6
-     - chal_valid, chal_data[127:0], chal_ready (north part), res_ready, res_valid, res_last, res_data[255:0]
-       (south part)
+     - chal_valid, chal_data[127:0], chal_ready, res_ready, res_valid, res_last, res_data[255:0], ordered by
+       the placed logic (in A0 of release 1.4 the challenge pins from 115.7 to 149.2 um, the result pins on
+       either side, 19 of them to the north)
      - 389
    * - north
      - M5, M7
@@ -649,8 +650,10 @@ Pins
      - 0
 
 Pins of one layer stand at least 0.5 um apart, and the pins of an edge's two layers share places, so that
-each bus spreads along its edge. In A0 the east edge's 389 pins take 101 um (51.6 to 152.4 um) of the 210 um
-edge, the west edge's 259 pins 130 um (56.3 to 185.8 um). That is far above the M4 and M6 track pitch.
+each bus spreads along its edge. In A0 of release 1.4 the east edge's 389 pins take 101 um (53.2 to 154.1 um) of
+the 210 um edge, the west edge's 259 pins 127 um (68.5 to 195.0 um). That is far above the M4 and M6 track pitch.
+The pin placer sets the positions from the placed netlist, so a new netlist moves them, and the chip takes them
+from each release's LEF.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1053,8 +1056,8 @@ Pins
 
 The pins are A0's on the same edges, in the same order on each layer and on the same layers. Each pin's centre
 moves to the same fraction of its edge in the smaller die, on the nearest track of its layer, so pins of one
-layer stand about 0.47 um apart. The east edge's 389 pins take 48.9 to 144.6 um of the 199.26 um edge and the
-west edge's 259 pins 53.4 to 176.3 um, so the edges keep room beyond A0's spread. The chip team takes the
+layer stand about 0.47 um apart. In release 1.4 the east edge's 389 pins take 50.4 to 146.1 um of the 199.26 um
+edge and the west edge's 259 pins 65.0 to 185.0 um, so the edges keep room beyond A0's spread. The chip team takes the
 positions from the derivative's LEF, and a project check holds its pins to A0's edges, layers and order.
 
 Power grid
@@ -1199,7 +1202,7 @@ reg_clk.
 Our own spare check holds every layout to its plan after the tree, the repairs and the fill: each cluster's
 cells and its one tie cell stand in the final DEF,
 every gate input is on the tie net with its output open, every spare flop is on a chain and on a net of the
-clock tree, and no more spares carry logic than the configuration allows (none in the base, seven in the
+clock tree, and no more spares carry logic than the configuration allows (none in the base, eight in the
 stepping). In release 1.3 it found all 203 instances in place in the base's final layout with none in use, and
 seven in use in the stepping's.
 
@@ -1266,13 +1269,16 @@ The ECO has three stages on the base's routed database:
   timed against the base's constraint files.
 
 Every flop has only QN, so the spares work on inverted levels. Each gate is taken from the cluster beside its
-inputs. The skid registers of the column ingress (skid_valid at (7.83, 194.94) um, skid_data[256] at
-(7.56, 194.40), out_data[256] at (6.43, 193.86)) stand at the north end of the west strip, beside the register
-port's cluster at (4.28, 192.78). The port count logic (the port tag gate _111260_ at (54.92, 186.30),
-port_accept_seen at (53.62, 186.03)) and framing_error's gate _120557_ at (73.01, 191.97) stand beside the
-sequencer's cluster at (54.16, 179.66), and so do the revision's gate _110020_ at (63.07, 195.21) and the
-reg_rdata[9] flop at (62.48, 194.13). The one long wire, the arrived col_last from the north-west corner to the
-sequencer's cluster, is driven by a spare BUFx2. The connections, with the base's names:
+inputs. In the base of release 1.4 the skid registers of the column ingress (skid_valid at (6.16, 189.54) um,
+out_data[256] at (5.94, 192.78)) stand at the north end of the west strip, beside the register port's cluster at
+(4.28, 184.14), and skid_data[256] at (7.40, 121.23), beside the ingress cluster at (5.94, 124.24). The port count
+logic (the port tag gate at (52.87, 195.21), port_accept_seen at (50.44, 195.48)) and framing_error's gate at
+(60.97, 192.24) stand beside the sequencer's cluster at (64.44, 183.23), and so do the revision's gate at (72.36,
+194.40) and the reg_rdata[9] flop at (73.17, 193.32). The connection stage finds the three base gates as the
+drivers of the port tag's, framing_error's and reg_rdata[8]'s D pins. Two long wires are driven by spare BUFx2
+cells: skid_data[256]'s QN up the strip to the register port's cluster, from the spare buffer nearest to that
+flop, and the arrived col_last from the north-west corner to the sequencer's cluster. The connections, with the
+names of the base of release 1.4:
 
 .. list-table::
    :header-rows: 1
@@ -1286,13 +1292,18 @@ sequencer's cluster, is driven by a spare BUFx2. The connections, with the base'
    * - E1
      - spare_register_0, INVx1
      - skid_valid, from its flop's QN
-     - A skid_valid QN (_015106_)
+     - A skid_valid QN (_015109_)
      - eco_skid_valid
+   * - E1
+     - spare_ingress_2, BUFx2
+     - drives skid_data[256]'s QN from the middle of the west strip to the register port's cluster
+     - A skid_data[256] QN (_011366_)
+     - eco_skid_last_n
    * - E1
      - spare_register_12, AO22x1
      - inverted col_last of the arrived beat: the skid entry's bit 256 when the skid is valid, else the output
        register's
-     - A1 eco_skid_valid, A2 skid_data[256] QN (_011366_), B1 _015106_, B2 out_data[256] QN (_010853_)
+     - A1 eco_skid_valid, A2 eco_skid_last_n, B1 _015109_, B2 out_data[256] QN (_010853_)
      - eco_arrived_last_n_local
    * - E1
      - spare_register_2, BUFx2
@@ -1301,9 +1312,9 @@ sequencer's cluster, is driven by a spare BUFx2. The connections, with the base'
      - eco_arrived_last_n
    * - E1
      - spare_sequencer_7, AND2x2
-     - port_accept_seen and port_count = 511, from the two inputs of the port tag gate _111260_ (port_count[8],
+     - port_accept_seen and port_count = 511, from the two inputs of the port tag gate _112949_ (port_count[8],
        and port_accept_seen with port_count[7:0] = 255)
-     - A _031963_, B _032424_
+     - A _035504_, B _035881_
      - eco_port_at_last
    * - E1
      - spare_sequencer_13, XOR2x1
@@ -1313,33 +1324,34 @@ sequencer's cluster, is driven by a spare BUFx2. The connections, with the base'
    * - E1
      - spare_sequencer_5, NOR2x1
      - port_misframed: a beat was accepted and its col_last disagrees
-     - A port_accept_seen QN (_015115_), B eco_last_agrees
+     - A port_accept_seen QN (_015119_), B eco_last_agrees
      - eco_port_misframed
    * - E1
-     - _120557_, AO32 of framing_error's next state
-     - pin B2 moves from the write-side set (_063301_) to the port check. The AO33 _120556_ that formed the
+     - _130572_, AO32 of framing_error's next state
+     - pin B2 moves from the write-side set (_062341_) to the port check. The AO33 _119746_ that formed the
        write-side set is left driving a net with no load.
      - B2 eco_port_misframed
      - as before
    * - E2
-     - _110020_, AO332 of read-data bit 8
-     - pin A2 moves from address = ID (_052056_) to the sequencer cluster's tie net, so bit 8 loses the ID term
+     - _123719_, AO332 of read-data bit 8
+     - pin A2 moves from address = ID (_055986_) to the sequencer cluster's tie net, so bit 8 loses the ID term
      - A2 spare_sequencer_low
      - as before
    * - E2
      - spare_sequencer_11, AO21x1
      - bit 9's next value gains respond and address = ID
-     - A1 respond (_032051_), A2 _052056_, B the old next value (_052061_)
+     - A1 respond (_055070_), A2 _055986_, B the old next value (_066440_)
      - eco_rdata9_next
    * - E2
      - u_reg_port.reg_rdata[9], its flop
-     - D moves from _052061_ to the new next value
+     - D moves from _066440_ to the new next value
      - D eco_rdata9_next
      - as before
 
-The stepping uses seven spares, three in the register port's cluster and four in the sequencer's, and moves two
-pins of base gates and the bit-9 flop's D. 19 nets change: 7 new ones, and 12 that gain or lose pins, among them
-the two tie nets and _063301_, which keeps only its driver. 182 spares, all 14 flops among them, stay free for
+The stepping uses eight spares, one in the ingress cluster, three in the register port's and four in the
+sequencer's, and moves two pins of base gates and the bit-9 flop's D. 21 nets change: 8 new ones, and 13 that gain
+or lose pins, among them the three tie nets and _062341_, which keeps only its driver. 181 spares, all 14 flops
+among them, stay free for
 later steppings.
 
 A first assignment took the five E1 gates from the ingress cluster at (5.94, 116.51) um, the middle of the column

@@ -200,7 +200,7 @@ after a core reset, the later edge when the first synchronizer stage resolves la
 The grade's sign-off (signoff/rsu_1200.toml) runs the same bench, unchanged, on the same RTL, with clk at
 0.833 ns (+period_ns=0.833 from designs/rsu_1200.json). In its first whole run all eleven runs passed on the
 RTL and on both netlists (gatesim 22 of 22), line and branch coverage were 99.5% and 99.1%, and the mutant draw
-was A0's with the same result: 30 of 30, and 17 of 20 in control logic, with survivors 92, 99 and 105 as in A0.
+was A0's with the same result: 30 of 30, and 17 of 20 in control logic, with the three survivors of A0 (92, 99 and 105, and 94, 99 and 106 in the draw on the RTL of release 1.4).
 The bench's own bounds in ns (reset release, copy window) held at the shorter period. No test was added for the
 grade, since it changes no RTL.
 
@@ -256,7 +256,7 @@ Verilator. The design passes every run.
    * - Change
      - Build, run
      - First message
-   * - sumcheck multiplier gate enable held on (sign-off mutant 105)
+   * - sumcheck multiplier gate enable held on (sign-off mutant 106, 105 before release 1.4)
      - probe, registers
      - sumcheck multiplier clock rose while the sumcheck engine is idle
    * - expander multiplier gate enable held on

@@ -341,3 +341,102 @@ standard-cell area in um2 without the macros (17,460 um2).
      - ECO route of 19 nets
      - 0 (router and rule check), DRC and LVS passed
      - 14,930 (base 3)
+   * - `store release, A0 <store_release.rst>`_ (RTL of a0ceb02), stopped
+     - 1709f58
+     - global route after repair
+     - not timed
+     - not timed
+     - not timed
+     - 1 track (M3, inner weight column's pin edge)
+     - not routed
+     - not kept
+   * - `store release, A0 <store_release.rst>`_ (RTL of a41cc3e, M3 cut 0.30), stopped
+     - 5b17590
+     - global route after repair
+     - not timed
+     - not timed
+     - not timed
+     - 1 track (M3, the same pin edge)
+     - not routed
+     - not kept
+   * - `store release, A0 and grade <store_release.rst>`_ (outline sized from the netlist), grade stopped
+     - 2eefc19
+     - A0 routed; grade global route (clk outside its die)
+     - not kept
+     - not kept
+     - not kept
+     - A0 1 track, allowed
+     - not kept
+     - not kept
+   * - `store release, A0 <store_release.rst>`_, SIGNOFF PASS, own checks PASS
+     - 29a701c
+     - sign-off, both modes, SS/TT/FF; own checks
+     - +57.8
+     - 0
+     - +5.2 (func FF; +0.7 shift FF, port-launched)
+     - 1 track at global route, allowed; cleared by the router
+     - 0 (router), DRC and LVS passed
+     - 14,237
+   * - `store release, grade <store_release.rst>`_, SIGNOFF FAIL on hold
+     - 29a701c
+     - sign-off, both modes, SS/TT/FF; own checks (utilization FAIL, 56.51%)
+     - +8.7
+     - 0
+     - -2.1 (FF, col_data to the ingress skid, 6 ends)
+     - 0 at global route
+     - 0 (router), DRC and LVS passed
+     - 15,238
+   * - `store release, compact base <store_release.rst>`_, SIGNOFF FAIL on hold
+     - 29a701c
+     - sign-off, both modes, SS/TT/FF
+     - +98.9
+     - 0
+     - -0.44 (FF, col_data to out_data[188], 3 ends)
+     - within the allowance
+     - 0 (router), DRC and LVS passed
+     - 14,686
+   * - `store release, stepping <store_release.rst>`_ on that base, SIGNOFF FAIL on hold and slew
+     - 29a701c
+     - sign-off, both modes, SS/TT/FF; frozen 0 changes
+     - passed, not kept
+     - 0
+     - -0.44 (the base's)
+     - ECO route of 19 nets
+     - 0 (router and rule check); 12 pins over 110 ps of slew (171 ps at the spare AO22's A2)
+     - the base's
+   * - `store release, grade with the port hold trim <store_release.rst>`_, SIGNOFF PASS, own checks PASS
+     - 5b1ccfd
+     - sign-off, both modes, SS/TT/FF; own checks
+     - +8.7
+     - 0
+     - +0.7 (FF, col_data[238], port-launched)
+     - 0 at global route
+     - 0 (router), DRC and LVS passed
+     - 15,238
+   * - `store release, B0 <store_release.rst>`_ on the A0 above, SIGNOFF PASS, own checks PASS
+     - 29a701c
+     - sign-off, both modes, SS/TT/FF; frozen 0 changes; own checks
+     - +57.8
+     - 0
+     - +5.8 (FF)
+     - ECO reroute of 2,578 nets
+     - 0 (router), DRC and LVS passed
+     - 14,299
+   * - `store release, compact base with the 8 ps port margin <store_release.rst>`_, SIGNOFF PASS
+     - 9bf251c
+     - sign-off, both modes, SS/TT/FF; own checks
+     - +98.9
+     - 0
+     - +4.6 (FF, col_data[31], port-launched)
+     - 3 tracks at global route, allowed; cleared by the router
+     - 0 (router), DRC and LVS passed
+     - 14,690
+   * - `store release, stepping on that base <store_release.rst>`_, SIGNOFF FAIL on slew
+     - 9bf251c
+     - sign-off, both modes, SS/TT/FF; frozen 0 changes; own checks
+     - +98.9
+     - 0
+     - +4.6 (the base's)
+     - ECO route of 21 nets
+     - 0 (router and rule check), DRC and LVS passed; 8 pins over 110 ps of slew (120.1 ps)
+     - the base's

@@ -317,3 +317,52 @@ The release build, one ``make signoff SIGNOFF_FLAGS=--release`` of all five conf
 checkout with build/ empty, was not run in this release, so its run time and peak memory are not measured.
 With today's figures we expect about two and a half to three hours: the layouts take minutes (A0 to GDS in
 about 17 minutes, the base in about 5), and the five sign-off runs, 37 to 50 minutes each, go two at a time.
+
+Release 1.4, every configuration laid out again
+-----------------------------------------------
+
+Release 1.4 mends the store release in the shared RTL (runs/store_release.rst), so every configuration was
+laid out and signed off again in the working build, each once with ``--record``, two at a time through the
+slots of ``make signoff``. The earlier layouts are rebuilt by commit 98ecdca.
+
+.. code-block:: text
+
+    rsu        SIGNOFF PASS rsu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+               (layout of commit 29a701c)
+    make checks                            checks: PASS
+    rsu_b0     SIGNOFF PASS rsu_b0: 30 passed; not applicable: antenna, levels, faults, record
+               (ECO on that A0; frozen clock_tree, ports, pins, pin_order, outline, logic: 0 changes;
+               cells added 821, resized 687, moved 12, removed 0, nets rerouted 2,578)
+    make checks-b0                         checks: PASS
+    rsu_1200   SIGNOFF FAIL rsu_1200 (not signed off): 28 passed; failed: slack
+               hold/func/FF -0.002068 ns, col_data[114] to u_packer.u_ingress.skid_data[114]$_DFFE_PP_/D;
+               6 of 32589 endpoints miss (first layout, commit 29a701c)
+    rsu_1200   SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+               (with the port hold trim, commit 5b1ccfd)
+    rsu_compact SIGNOFF FAIL rsu_compact (not signed off): 28 passed; failed: slack
+               hold/func/FF -0.000437 ns, col_data[188] to u_packer.u_ingress.out_data[188]$_DFFE_PP_/D;
+               3 of 32603 endpoints miss (first layout, commit 29a701c)
+    rsu_compact SIGNOFF PASS rsu_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+               (with the 8 ps port margin of the mend and the port hold trim, commit 9bf251c)
+    rsu_compact_m1 SIGNOFF FAIL rsu_compact_m1 (not signed off): 28 passed; failed: slack, electrical
+               (on the first base; slew 171 ps at the spare AO22's A2, 12 pins)
+    rsu_compact_m1 SIGNOFF FAIL rsu_compact_m1 (not signed off): 29 passed; failed: electrical
+               slew/func/SS 8 pins over; worst spare_sequencer_7/A 0.1201 ns (at most 0.11)
+               frozen: base_layers, pins, pin_order, outline, clock_tree, ports 0 changes;
+               cells added, removed, resized, moved 0; nets rerouted 21 (on the second base)
+
+Main figures::
+
+    rsu       setup_slack_ns=0.057821 hold_slack_ns=0.000659 cell_area_um2=14237 power_mw=128.33
+    rsu_b0    setup_slack_ns=0.057847 hold_slack_ns=0.005812 cell_area_um2=14299 power_mw=128.36
+    rsu_1200  setup_slack_ns=0.008702 hold_slack_ns=0.000715 cell_area_um2=15238 power_mw=155.01
+    rsu_compact     setup_slack_ns=0.09891 hold_slack_ns=0.004630 cell_area_um2=14690 power_mw=128.51
+    rsu_compact_m1  setup_slack_ns=0.09891 hold_slack_ns=0.004630 cell_area_um2=14690 power_mw=128.51
+
+Hashes of this build: A0's netlist e1f1fffc..., A0's routed DEF d33abf1d..., B0's routed DEF c75a4dce...,
+the grade's routed DEF 602b8ee3... (its rebuild at commit 1bcea56 gave the same), the base's routed DEF
+c9f23996..., the stepping's routed DEF 492adeb9... and its reference netlist efa08076....
+
+The mutant draw on the mended RTL catches 30 of 30 mutants and 17 of 20 in control logic in every
+configuration; its survivors 94, 99 and 106 are the three of earlier releases under new numbers (RSU testbench
+notes, known limits).
