@@ -258,8 +258,8 @@ the constraints' minimum input delay and which the chip's own timing of the send
   SRAM pin, an estimate); from ports +4.6 ps, col_data[31] into its ingress output register, in both modes (own
   hold-reserve check of make compact-checks, and sign-off). Its mend on routes keeps this room in two rounds,
   with 8 ps at port ends (RSU specification, compact derivative, layout).
-- Compact derivative, metal stepping: from ports +4.6 ps, as in the base (sign-off); its own hold-reserve check
-  had not finished when these notes were written.
+- Compact derivative, metal stepping: +9.95 ps inside and +4.6 ps from ports, as in the base (own hold-reserve
+  check of make step-checks, and sign-off).
 
 Power feed
 ----------
@@ -655,7 +655,7 @@ At the ports and registers it differs from the base layers in two places only:
 
 - framing_error is set one clk cycle after a misframed beat's transfer at the column port, also for beats 256
   and 257 of a chunk that started while the data store held the previous chunk. In the erratum run on the
-  stepping's RTL, the first STATUS read with the error was acknowledged 23.8 ns after the transfer (bound
+  stepping's RTL, the first STATUS read with the error was acknowledged 22.8 ns after the transfer (bound
   32 ns), and a clear requested 8 ns after the transfer cleared it, with framing_error still 0 at 300 ns. The
   base layers, like every part of revision 0x01, set it up to 128 clk cycles after the transfer (RSU interface
   specification, errata).
@@ -730,4 +730,4 @@ AND2's input), which stands open in signoff/pending. Its worst setup is +98.9 ps
 
 Its own checks (make step-checks) hold its hold slack at FF to at least 7 ps at every end launched inside the
 block and 3 ps at every end launched at an input port, as the base's checks do (RSU specification, metal
-stepping); the base reads 9.95 ps inside the block and 4.64 ps at ports. The stepping's own run of them had not finished when these notes were written.
+stepping); the base reads 9.95 ps inside the block and 4.64 ps at ports. The stepping's run of them passes and reads the same 9.95 and 4.64 ps.

@@ -131,7 +131,7 @@ Results
      - +98.9 ps, +4.6 ps (col_data[31]), 14,690 um2
    * - metal stepping
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 29 passed, electrical failed (8 pins over 110 ps, pending); frozen 0 changes
+     - SIGNOFF FAIL, 29 passed, electrical failed (8 pins over 110 ps, pending); frozen 0 changes; own checks PASS
      - +98.9 ps, +4.6 ps, the base's area; 8 spares, 21 nets rerouted
 
 Not run in this release: the release build from a clean checkout (review finding M2), and the stepping's
