@@ -1177,9 +1177,10 @@ The mix follows the fixes that we expect at each place. A fix at a port or in co
 few gates and perhaps a flop. A fix in a datapath is a bit fix in an XOR tree or a changed mux select, which
 needs XOR, XNOR and AO22 gates (an AO22 with an inverter is a 2:1 mux). The fixes of release 1.3 are the worked
 case. E1's fix takes an inverter, an AO22 and a buffer from the register port's cluster, beside the ingress skid
-registers, and an AND2, an XOR2 and a NOR2 from the sequencer's cluster, beside the port count, and moves one pin
-of a base gate. The revision change takes one AO21 and the tie of the sequencer's cluster (metal stepping,
-below). The two clusters keep 13 and 12 of their 16 spares free. Every spare is RVT at x1 or x2, because the
+registers, a buffer from the ingress cluster for skid_data[256]'s wire, and two NOR2s and an XOR2 from the
+sequencer's cluster, beside the port count, and moves one pin of a base gate. The revision change takes one AO21
+and the tie of the sequencer's cluster (metal stepping, below). The register port's and the sequencer's clusters
+keep 13 and 12 of their 16 spares free, the ingress cluster 15. Every spare is RVT at x1 or x2, because the
 flow's dont-use list bars the xp sizes.
 
 In all, 14 clusters hold 189 spare cells (23.8 um2), 112 in the control and register clusters and 77 in the
@@ -1277,8 +1278,11 @@ logic (the port tag gate at (52.87, 195.21), port_accept_seen at (50.44, 195.48)
 194.40) and the reg_rdata[9] flop at (73.17, 193.32). The connection stage finds the three base gates as the
 drivers of the port tag's, framing_error's and reg_rdata[8]'s D pins. Two long wires are driven by spare BUFx2
 cells: skid_data[256]'s QN up the strip to the register port's cluster, from the spare buffer nearest to that
-flop, and the arrived col_last from the north-west corner to the sequencer's cluster. The connections, with the
-names of the base of release 1.4:
+flop, and the arrived col_last from the north-west corner to the sequencer's cluster. The port count reaches
+the sequencer's cluster on two lightly loaded nets, the OR3 that is low when port_accept_seen is high and
+port_count[7:0] = 255, and port_count[8]'s D; the inverter of port_count[8], with six loads of its own, does not
+keep that 24 um wire within the 110 ps slew limit at SS (store release run record, stepping). The connections,
+with the names of the base of release 1.4:
 
 .. list-table::
    :header-rows: 1
@@ -1311,10 +1315,12 @@ names of the base of release 1.4:
      - A eco_arrived_last_n_local
      - eco_arrived_last_n
    * - E1
-     - spare_sequencer_7, AND2x2
-     - port_accept_seen and port_count = 511, from the two inputs of the port tag gate _112949_ (port_count[8],
-       and port_accept_seen with port_count[7:0] = 255)
-     - A _035504_, B _035881_
+     - spare_sequencer_5, NOR2x1
+     - port_accept_seen and port_count = 511, as the NOR of the OR3 that is low when port_accept_seen is high and
+       port_count[7:0] = 255 (_094921_, ahead of the inverter into the port tag gate's A2) and port_count[8]'s
+       next state at its flop's D, which is then the inverse of port_count[8]. In reset that next state is 0;
+       the error gate's B1, low in reset, blocks the set.
+     - A _035880_, B port_count[8] D (_064719_)
      - eco_port_at_last
    * - E1
      - spare_sequencer_13, XOR2x1
@@ -1322,7 +1328,7 @@ names of the base of release 1.4:
      - A eco_port_at_last, B eco_arrived_last_n
      - eco_last_agrees
    * - E1
-     - spare_sequencer_5, NOR2x1
+     - spare_sequencer_6, NOR2x1
      - port_misframed: a beat was accepted and its col_last disagrees
      - A port_accept_seen QN (_015119_), B eco_last_agrees
      - eco_port_misframed
@@ -1351,8 +1357,7 @@ names of the base of release 1.4:
 The stepping uses eight spares, one in the ingress cluster, three in the register port's and four in the
 sequencer's, and moves two pins of base gates and the bit-9 flop's D. 21 nets change: 8 new ones, and 13 that gain
 or lose pins, among them the three tie nets and _062341_, which keeps only its driver. 181 spares, all 14 flops
-among them, stay free for
-later steppings.
+among them, stay free for later steppings.
 
 A first assignment took the five E1 gates from the ingress cluster at (5.94, 116.51) um, the middle of the column
 data pins, 70 to 80 um south of both ends of the fix. Its long nets left 47 pins over the 110 ps slew limit at

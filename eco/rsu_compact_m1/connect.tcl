@@ -180,9 +180,18 @@ set arrived_drive [take_spare register BUFx2]
 attach [$arrived_drive findITerm A] $net_arrived_local
 set net_arrived_low [output_net $arrived_drive eco_arrived_last_n]
 
-set at_last [take_spare sequencer AND2x2]
-attach [$at_last findITerm A] [net_on $tag_gate A1]
-attach [$at_last findITerm B] [net_on $tag_gate A2]
+# port_count == 511 with port_accept_seen high is taken as NOR(below, next8): below is the OR3
+# ahead of the inverter into the tag gate's A2, low exactly when port_accept_seen is high and
+# port_count[7:0] is 255, and next8 is port_count[8]'s next state at its flop's D, which is then
+# the inverse of port_count[8] (or low in reset, where the error gate's B1 blocks the set). Both
+# nets are lightly loaded, so their wires to the sequencer's cluster keep within the slew limit,
+# where the inverter of port_count[8], with six loads of its own, would not.
+set net_below [net_on [driver_of [net_on $tag_gate A2] INVx] A]
+driver_of $net_below OR3x
+set net_next8 [net_on {u_packer.port_count\[8\]$_DFFE_PP_} D]
+set at_last [take_spare sequencer NOR2x1]
+attach [$at_last findITerm A] $net_below
+attach [$at_last findITerm B] $net_next8
 set net_at_last [output_net $at_last eco_port_at_last]
 
 set differs [take_spare sequencer XOR2x1]
