@@ -722,11 +722,10 @@ the held-wire check found every other net wired as in the base. On its own paras
 make step-checks) its insertion delay from clk is the base's, 248.1 to 281.8 ps at SS (mean 265.2), 195.4 ps at
 TT and 157.5 ps at FF on average, and from reg_clk 65.0, 48.0 and 38.9 ps, within 0.1 ps of the base's.
 
-The stepping's sign-off of release 1.4 (signoff/rsu_compact_m1.toml, on the base layers of commit 9bf251c) ended
-SIGNOFF FAIL with 29 checks passed: its frozen check found no change to the base layers, pins, pin order,
-outline, clock tree or ports, but 8 pins of one net exceed the 110 ps slew limit at SS (120.1 ps at the spare
-AND2's input), which stands open in signoff/pending. Its worst setup is +98.9 ps at SS and its worst hold
-+4.6 ps at FF, as in the base.
+The stepping's sign-off of release 1.4 (signoff/rsu_compact_m1.toml, on the base layers of commit 9bf251c with
+the connection script of commit 93ebfdb) passes with 30 checks: its frozen check found no change to the base
+layers, pins, pin order, outline, clock tree or ports, and its worst data slew at SS is the base's 106.5 ps,
+within the 110 ps limit. Its worst setup is +98.9 ps at SS and its worst hold +4.6 ps at FF, as in the base.
 
 Its own checks (make step-checks) hold its hold slack at FF to at least 7 ps at every end launched inside the
 block and 3 ps at every end launched at an input port, as the base's checks do (RSU specification, metal

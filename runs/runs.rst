@@ -440,3 +440,12 @@ standard-cell area in um2 without the macros (17,460 um2).
      - ECO route of 21 nets
      - 0 (router and rule check), DRC and LVS passed; 8 pins over 110 ps of slew (120.1 ps)
      - the base's
+   * - `store release, stepping with port_at_last through a spare NOR2 <store_release.rst>`_, SIGNOFF PASS
+     - 93ebfdb
+     - sign-off, both modes, SS/TT/FF; frozen 0 changes; own checks
+     - +98.9
+     - 0
+     - +4.6 (the base's)
+     - ECO route of 21 nets
+     - 0 (router and rule check), DRC and LVS passed; worst slew 106.5 ps (the base's)
+     - the base's

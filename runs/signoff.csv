@@ -83,4 +83,4 @@ rsu_compact_m1,power_mw,128.509
 rsu_compact_m1,setup_slack_ns,0.09891
 rsu_compact_m1,synth_cells,72263
 rsu_compact_m1,timed_endpoints,65856
-rsu_compact_m1,wire_length_um,992507
+rsu_compact_m1,wire_length_um,992506

@@ -350,6 +350,13 @@ slots of ``make signoff``. The earlier layouts are rebuilt by commit 98ecdca.
                slew/func/SS 8 pins over; worst spare_sequencer_7/A 0.1201 ns (at most 0.11)
                frozen: base_layers, pins, pin_order, outline, clock_tree, ports 0 changes;
                cells added, removed, resized, moved 0; nets rerouted 21 (on the second base)
+    rsu_compact_m1 SIGNOFF FAIL rsu_compact_m1 (not signed off): 29 passed; failed: electrical
+               pending/slew/*/SS: nothing fails under the pending row, remove the row (connection
+               script of commit 93ebfdb; every slew within 110 ps; the row was then removed)
+    make step-checks                       checks: PASS
+    rsu_compact_m1 SIGNOFF PASS rsu_compact_m1: 30 passed; not applicable: antenna, levels, faults, record
+               (connection script of commit 93ebfdb on the second base; worst slew _100703_/A 0.1065 ns;
+               frozen 0 changes; nets rerouted 21)
 
 Main figures::
 
@@ -361,7 +368,8 @@ Main figures::
 
 Hashes of this build: A0's netlist e1f1fffc..., A0's routed DEF d33abf1d..., B0's routed DEF c75a4dce...,
 the grade's routed DEF 602b8ee3... (its rebuild at commit 1bcea56 gave the same), the base's routed DEF
-c9f23996..., the stepping's routed DEF 492adeb9... and its reference netlist efa08076....
+c9f23996..., the stepping's routed DEF 492adeb9... (7258fb53... with the connection script of commit 93ebfdb)
+and its reference netlist efa08076....
 
 The mutant draw on the mended RTL catches 30 of 30 mutants and 17 of 20 in control logic in every
 configuration; its survivors 94, 99 and 106 are the three of earlier releases under new numbers (RSU testbench

@@ -98,9 +98,16 @@ Three layout runs failed before the ones signed off:
   flop stands 60 um down the strip from the register port's cluster in this base. The connection stage now
   drives that wire from the nearest spare buffer. On the second base the stepping's sign-off then failed slew on
   another net, by 10 ps: the spare AND2 taps the inverted port_count[8], which drives 11 other loads, from the
-  sequencer's cluster 24 um away (120.1 ps at spare_sequencer_7/A against 110, 8 pins). That miss stands in
-  signoff/pending. The fix, taking port_at_last from port_count[8]'s QN and the OR3 ahead of the tag gate
-  through a spare NOR2, so that the loaded net gains no wire, was not run in this release.
+  sequencer's cluster 24 um away (120.1 ps at spare_sequencer_7/A against 110, 8 pins). A placement estimate
+  of each candidate on the base's database (wire load from the cells' places, M3 wires, SS) read every x1
+  driver of port_count[8] at 114 to 120 ps with that wire: the AND2 as it was (116.6 ps, 120.1 ps in sign-off),
+  a NOR2 of port_count[8]'s QN and the OR3 (120.0 ps at the QN, an SDFHx1 with four loads), a NOR2 of the
+  counter's AO32 and the OR3 (117.0 ps), and the tag gate's own output (114.5 ps). Only port_count[8]'s D, an
+  AO32 with one load, read 88.0 ps, with the OR3 at 96.6 ps. The connection stage (commit 93ebfdb) now takes
+  port_at_last as the NOR of the OR3 and port_count[8]'s D, which is the inverse of port_count[8] when the OR3
+  is low, and 0 in reset, where the error gate's B1 blocks the set. The stepping's second sign-off on that base
+  passed, with the base's worst slew, 106.5 ps, and its equivalence check (with scan_en = 0), gate-level runs
+  and the own checks' erratum and ingress runs on the final netlist passed.
 
 Results
 -------
@@ -131,8 +138,7 @@ Results
      - +98.9 ps, +4.6 ps (col_data[31]), 14,690 um2
    * - metal stepping
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 29 passed, electrical failed (8 pins over 110 ps, pending); frozen 0 changes; own checks PASS
+     - SIGNOFF PASS, 30 passed (second connection script); frozen 0 changes; own checks PASS
      - +98.9 ps, +4.6 ps, the base's area; 8 spares, 21 nets rerouted
 
-Not run in this release: the release build from a clean checkout (review finding M2), and the stepping's
-fix of the last slew miss.
+Not run in this release: the release build from a clean checkout (review finding M2).

@@ -27,9 +27,8 @@ res_ready low stopped column ingress with it, where the interface promises the s
 The store now returns when the final fold has landed, and the sequencer counts up to three chunks in flight
 (specification, chunk sequence). The RTL is shared, so every configuration carries the mend: A0, the 1.2 GHz
 grade and the compact derivative's base layers were laid out again from the mended RTL, B0's ECO and the
-stepping's metal ECO ran again on the new databases, and all five went through sign-off again: four pass, and
-the stepping misses the slew limit on one net. These layouts replace
-those of releases 1.2 and 1.3, whose scripts rebuild them at commit 98ecdca.
+stepping's metal ECO ran again on the new databases, and all five went through sign-off again and pass. These
+layouts replace those of releases 1.2 and 1.3, whose scripts rebuild them at commit 98ecdca.
 
 - Function: a new bench beside the locked one, the ingress run (tb/rsu_ingress_tb.sv), holds final beats for
   1,000 cycles with the next chunk absorbed or not yet started, runs long random result holds with three
@@ -46,8 +45,10 @@ those of releases 1.2 and 1.3, whose scripts rebuild them at commit 98ecdca.
   0.44 ps); the derivative's mend keeps 8 ps at port ends; the grade's starting utilization in A0's outline is
   held to 56.5%, what its netlist gives there (56.51%).
 - Stepping: the connection stage finds the base gates it rewires from the flops they feed, not by synthesis
-  name, and drives skid_data[256]'s QN, which stands 60 um down the strip in the new base, through the nearest
-  spare buffer: eight spares and 21 nets.
+  name, drives skid_data[256]'s QN, which stands 60 um down the strip in the new base, through the nearest
+  spare buffer, and takes port_count = 511 to the sequencer's cluster on two lightly loaded nets through a spare
+  NOR2 (commit 93ebfdb), since a spare AND2 on the inverted port_count[8] broke the 110 ps slew limit (120.1 ps):
+  eight spares and 21 nets.
 - Documents: ten statements of the interface and the specification that a reader had to guess at or that were
   false are settled (sender pauses, fewer than 256 absorbed beats, revision 0x01's framing bound by beat, when
   challenges leave the buffer and when chal_ready is 0, where the round latency bound applies, CONTROL writes
@@ -63,11 +64,11 @@ Verdicts of this release's runs (working build; runs/signoff.rst, release 1.4):
 - Compact base layers, signoff/rsu_compact.toml: SIGNOFF PASS (29 passed) on its second layout, with the 8 ps
   port margin of the mend; the first failed hold at FF by 0.44 ps. Own checks PASS (hold reserve +9.95 ps inside the block
   and +4.64 ps at ports at FF, no spare in use).
-- Metal stepping, signoff/rsu_compact_m1.toml: SIGNOFF FAIL (29 passed; failed electrical, 8 pins over the
-  110 ps slew limit on one net, worst 120.1 ps at the spare AND2's input), with the base-layers freeze met
-  (0 cells added, removed, resized or moved, 21 nets rerouted). The miss stands in signoff/pending with its
-  cause and fix, which was not run. Its own checks PASS (8 spares in use, hold
-  reserve +9.95 ps inside the block and +4.64 ps at ports at FF, the erratum run at revision 0x02).
+- Metal stepping, signoff/rsu_compact_m1.toml: SIGNOFF PASS (30 passed) with the connection script of commit
+  93ebfdb, the base-layers freeze met (0 cells added, removed, resized or moved, 21 nets rerouted) and the worst
+  data slew the base's 106.5 ps. Its own checks PASS (8 spares in use, hold reserve +9.95 ps inside the block and
+  +4.64 ps at ports at FF, the erratum and ingress runs at revision 0x02). Its first run of this release, with a
+  spare AND2 on the inverted port_count[8], had failed electrical (8 pins over 110 ps, worst 120.1 ps).
 
 Release 1.3 gave the compact derivative base layers with spare cells and its first metal stepping
 (rsu_compact_m1: E1's fix and revision 0x02 as patches in eco/rsu_compact_m1, connected by metal alone with
@@ -93,7 +94,7 @@ sign-off runs and own checks (runs/signoff.rst, release 1.4).
 | hold uncertainty | 5 ps A0, 10 ps B0, grade and derivative | 5 ps | 10 ps | 10 ps | 10 ps | 10 ps | sign-off |
 | hold at SS, TT, FF, func | >= 0 | +19.1, +9.1, +5.2 ps | +17.7, +10.7, +5.8 ps | +12.1, +6.2, +0.7 ps | +31.1, +19.4, +4.6 ps | +31.1, +19.0, +4.6 ps | sign-off; estimates where the end is an SRAM pin |
 | hold at SS, TT, FF, shift | >= 0 | +8.3, +4.8, +0.7 ps | +17.7, +10.7, +5.8 ps | +12.1, +6.2, +0.7 ps | +31.1, +19.4, +4.6 ps | +31.1, +19.0, +4.6 ps | sign-off |
-| data slew, worst at SS | 150 ps A0, 110 ps B0, grade and derivative | 134.1 ps | 107.1 ps | 95.3 ps | 106.5 ps | 120.1 ps (8 pins over, pending) | sign-off |
+| data slew, worst at SS | 150 ps A0, 110 ps B0, grade and derivative | 134.1 ps | 107.1 ps | 95.3 ps | 106.5 ps | 106.5 ps | sign-off |
 | clock slew at every tree pin, SS / TT / FF, both modes | 100 ps | 69.3 / 62.0 / 59.8 ps | the same as A0's (frozen tree) | 82.6 / 67.2 / 65.6 ps | 83.1 / 68.8 / 63.6 ps | 83.1 / 68.8 / 63.6 ps | own |
 | clock-pin slew at TT | 60 ps | 48.2 ps | 48.5 ps | 42.3 ps | 48.6 ps | 48.6 ps | sign-off |
 | clock skew, port skew | port skew as sign-off gives it: 50 ps at 1.0 GHz, 41.65 ps at 833 ps | 33.2, 20.2 ps | 33.2, 20.1 ps | 30.2, 11.7 ps | 39.1, 15.9 ps | 39.1, 15.9 ps | sign-off |
