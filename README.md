@@ -153,8 +153,8 @@ Closed:
 - CI runs the function checks, synthesis and placement with their proofs, the floorplan checks and the early
   sign-off for A0, the grade and the base layers, and the stepping's patched copies with its bench, the erratum
   runs and the ingress runs (`.ci/run` with an empty HOME passed in 38 minutes on a clean clone of commit
-  1bcea56, beside two sign-off runs; later commits change only documents, run records, the pending list and
-  this README).
+  93ebfdb, beside the stepping's sign-off; later commits change only documents, run records, the pending list
+  and this README).
 
 Open:
 - Mutant 94 (a reset value one cycle early; 92 in earlier draws) survives: no port test can see it. Mutants 99
