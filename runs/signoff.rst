@@ -371,6 +371,13 @@ the grade's routed DEF 602b8ee3... (its rebuild at commit 1bcea56 gave the same)
 c9f23996..., the stepping's routed DEF 492adeb9... (7258fb53... with the connection script of commit 93ebfdb)
 and its reference netlist efa08076....
 
+A clean clone of commit d635f44 with build/ empty rebuilt the layouts without sign-off (make -j 3 synth
+equivalence gds lane-compact-build lane-grade-build, then make step-eco once the base was routed; 24 minutes
+for the first, under a minute for the second). A0's netlist e1f1fffc..., A0's routed DEF d33abf1d..., the
+grade's 602b8ee3..., the base's c9f23996..., the stepping's 7258fb53... and its reference netlist efa08076...
+came out byte for byte as in the working build. B0's ECO was not rebuilt there, since it reads A0's sign-off
+report, and no sign-off ran in that clone, so the release build's time and peak memory stay unmeasured.
+
 The mutant draw on the mended RTL catches 30 of 30 mutants and 17 of 20 in control logic in every
 configuration; its survivors 94, 99 and 106 are the three of earlier releases under new numbers (RSU testbench
 notes, known limits).

@@ -167,7 +167,9 @@ Open:
   which B0 includes unchanged (runs/eco_b0.rst). The grade's and the derivative's own limits files state them.
 - The release build, one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with build/ empty, was not
   run in release 1.3 or 1.4, so its run time and peak memory are not measured (review finding M2). This
-  release's verdicts are those of working-build runs with `--record`.
+  release's verdicts are those of working-build runs with `--record`. A clean clone of commit d635f44 rebuilt
+  A0's, the grade's, the base's and the stepping's routed DEFs byte for byte as signed off, without sign-off
+  and without B0 (runs/signoff.rst, release 1.4).
 - The layouts of release 1.4 replace those of releases 1.2 and 1.3, and the revision field does not change with
   the mend (0x01, and 0x02 in the stepping), so software cannot tell a part with the store release from one
   without it by ID. The pin placer sets the pins from the placed netlist, so A0's pins, and with them the
